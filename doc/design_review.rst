@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who saw only the requirements and the plan. Each finding below has its
+failing case, its severity, the fix now in the specification (or the reason
+for none), and the test or run that covers it. A finding whose test has not
+landed is marked open.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-01
+     - With the DMRS sequence still on the REs, a pair of QPSK values despreads
+       to (h1000 + j h1001)/sqrt2, so port 1001 leaks fully into 1000.
+     - high
+     - The FFT side removes the sequence (interface notes, FFT-side
+       requirements).
+     - open
+   * - DR-02
+     - One interior coefficient word built for group 0 and applied to group 2
+       estimates a subcarrier four positions away; the plain mirror is wrong
+       at the upper edge of groups 0 and 2.
+     - high
+     - Each output uses the four nearest pilots of its own group, so weights
+       depend only on the offset from the pilot grid (specification,
+       Filtering).
+     - open
+   * - DR-03
+     - One CDM group without data, serving 1000 and 1001, user on 1006 and
+       1007 at 10 N: a floor taken from candidates reads 11 N and nothing is
+       detected.
+     - high
+     - The floor comes from the serving ports' three-pilot fit residual,
+       bounded below by the configured minimum; no candidate gives an empty
+       mask.
+     - open
+   * - DR-04
+     - The ratio \|R1\|/R0 of a flat channel is 0.969 over 16 RBs and 0.5 over
+       one, and a port 3 N above noise reads as a long delay.
+     - medium
+     - R0 over the same position pairs as R1, and the floor subtracted from
+       it (specification, Delay-spread selection).
+     - open
+   * - DR-05
+     - A serving port at 35 dB with 0.5 us mean delay leaks -26.5 dB into its
+       frequency-cover partner, which then reads as a user.
+     - medium
+     - The FFT side compensates the timing offset, and the detector adds a
+       leak factor times the partner's energy to the threshold.
+     - open
+   * - DR-06
+     - A gated unit's enable stays 0 during reset, so its synchronously reset
+       flops (m_axis_tvalid among them) keep random values.
+     - high
+     - Each root gate's enable is the unit's busy signal or its reset.
+     - open
+   * - DR-07
+     - An FFT reset at word 200 of a 433-word BLOCK leaves the parser waiting
+       for 233 more words and swallows the next packet; after a core reset a
+       packet's tail is read as a header.
+     - high
+     - Start-of-packet bit in the FIFO word, parser resynchronization on it,
+       type codes that avoid 0x00 and 0xFF.
+     - open
+   * - DR-08
+     - With one read a cycle and a two-entry skid buffer, a word arrives from
+       the SRAM when both entries are full, and the macro does not hold it.
+     - high
+     - Credit-based reads into a four-entry buffer that covers the read round
+       trip.
+     - open
+   * - DR-09
+     - The platform's clock-gate map ties the test pin low, so a bank behind
+       a synthesized gate shifts on some edges only.
+     - high
+     - Every gate's test pin on the test-enable net ``scan_en``; the flow
+       leaves scan_en and test_mode free.
+     - open
+   * - DR-10
+     - All twelve ports active at equal energy detect nothing (same fault as
+       DR-03).
+     - high
+     - As DR-03.
+     - open
+   * - DR-11
+     - A COEF packet with an early tlast has already overwritten part of a
+       set.
+     - medium
+     - The touched sets are marked invalid and blocks that select them are
+       flagged.
+     - open
+   * - DR-12
+     - A BLOCK whose lower guard flag is 0 where the allocation has a
+       neighbour passes the length check, and the lanes read stale guard
+       pilots.
+     - medium
+     - The parser derives the guards from the allocation and drops a
+       mismatch.
+     - open
+   * - DR-13
+     - A 0.16 um M6/M7 strap needs 0.304 um with spacing, and only 0.288 um is
+       free between two reserved tracks.
+     - high
+     - M6 and M7 straps are groups of 0.032 um wires on free tracks; wide M5
+       straps carry the current.
+     - open
+   * - DR-14
+     - SRAM clocks 40 to 60 ps early miss the 50 ps SRAM hold at FF on every
+       SRAM input.
+     - high
+     - Offset at most 40 ps at SS, one hold cell budgeted per SRAM input, no
+       repair chains.
+     - open
+   * - DR-15
+     - Estimate columns of 33.0 um hold a 33.25 um macro, so neighbours
+       overlap by 0.25 um.
+     - medium
+     - Column positions come from the LEF sizes; abutted pairs; blockages on
+       slivers.
+     - open
+   * - DR-16
+     - Port to egress flops through four LVT trunk stages, two gates and two
+       buffer levels comes to 355 to 395 ps, over 350 ps.
+     - medium
+     - SLVT trunk buffers and root gates, synthesized gates at the leaves.
+     - open
+   * - DR-17
+     - The 2% drop limit was held to need splitting with the chip grid.
+     - medium
+     - No change: the limit is the block's own drop from the chip grid's
+       feed points, and the integration notes state the chip's share.
+     - open
+
+Second review
+-------------
+
+A second reading of the plan found four more cases, each now fixed in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-18
+     - With the floor defined as R0 - \|R1\| of the serving ports, the
+       delay-spread ratio \|R1\| / (R0 - floor) of a serving port is exactly 1
+       for every channel, so every channel selects the same set.
+     - high
+     - The floor is the three-pilot fit residual, which does not use R1
+       (specification, Noise floor and Delay-spread selection).
+     - open
+   * - DR-19
+     - Edge outputs defined as within 1.5 pilot spacings of the allocation
+       edge: group 0's subcarriers 7 and 8 index past the eleven edge words,
+       and group 2's subcarriers 9 and 10 read a pilot outside the
+       allocation.
+     - high
+     - The edge ends at the second pilot from the edge in the port's own
+       group: subcarriers 0 to 2g + 6 at the lower edge, 2g + 1 to 11 at the
+       upper (specification, Filtering).
+     - open
+   * - DR-20
+     - After an FFT reset the write pointer can reach the core one cycle
+       before the reset state, and the core pops a stale entry, replaying an
+       old CONFIG.
+     - high
+     - The FFT side clears its write pointer four fft_clk cycles after the
+       reset is asserted, after the reset state has reached the core
+       (specification, Resets).
+     - open
+   * - DR-21
+     - A full-scale port with 20,000 on both subcarriers and both symbols
+       sums to 40,000 in the time combine and wraps to -25,536.
+     - high
+     - Both despread stages halve, rounding toward minus infinity, so no
+       legal input wraps.
+     - open

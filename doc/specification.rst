@@ -1,0 +1,644 @@
+Cimbalom-MUD specification
+==========================
+
+Cimbalom-MUD is the DMRS co-scheduled-user detector and channel estimator of
+one FR1 component carrier. It takes the DMRS resource elements (REs) of a slot
+from the FFT, finds which DMRS type-2 ports beyond the serving ones carry a
+co-scheduled user, and estimates the channel of every active port for the
+equalizer. The modem carries two copies of the block, one per carrier.
+
+The block is one flat level, ``cimbalom_mud``, on the ASAP7 kit with eleven kit
+SRAMs. The core clock ``clk_core`` runs at 1.0625 GHz (941 ps) and the FFT side
+clock ``clk_fft`` at 491.52 MHz (2,034.5 ps), asynchronous to it. Port names,
+packet and word layouts are given in the interface notes (*Cimbalom-MUD
+interface*); this document gives the function, the pipeline and the budgets.
+
+Data flow
+---------
+
+Data moves from west to east:
+
+.. code-block:: text
+
+   s_axis --> ingress_fifo --> packet_parser --> despreader --> pilot banks (4)
+                                    |                 |               |
+                                    |          port_detector          |
+                                    |          delay_spread           |
+                                    v                 v               v
+                               coefficient SRAM --> lane_sequencer + mmse_lane x LANES
+                                                              |
+                                                       estimate_writer --> estimate banks (6)
+                                                                                 |
+                                                                     egress --> m_axis
+
+Work runs in blocks of at most 16 resource blocks (RBs). A block's REs arrive
+as one BLOCK packet, are despread into one half of the pilot banks, and are
+then filtered while the next block is despread into the other half. The
+estimates of a block go to one of two buffers in the estimate banks, and the
+egress sends them while the lanes fill the other buffer.
+
+Notation
+--------
+
+* ``g`` is the CDM group (0 to 2), ``f`` the frequency cover (0 or 1) and ``t``
+  the time cover (0 or 1). Port ``p = 6t + 2g + f`` is DMRS port ``1000 + p``,
+  as in TS 38.211, "Physical channels and modulation", section 7.4.1.1.2,
+  table 7.4.1.1.2-2 (configuration type 2, two symbols).
+* Within an RB, group ``g`` occupies subcarriers ``2g``, ``2g+1``, ``2g+6`` and
+  ``2g+7``. The two adjacent subcarriers of a group form a pair.
+* ``nrb`` is the block's RB count (1 to 16), ``lg`` and ``ug`` its lower and
+  upper guard flags. The stream carries ``S = nrb + lg + ug`` RBs per symbol.
+* The RB slot of stream RB ``q`` is ``q + 1 - lg``. Slot 0 is the lower guard,
+  slots 1 to ``nrb`` are the block's own RBs and slot ``nrb + 1`` the upper
+  guard. A slot without a guard RB is not written.
+* The pilot position of a pair is ``n = 2 * slot + h``, where ``h`` is 0 for
+  subcarriers 0 to 5 of the RB and 1 for 6 to 11. There are at most 36
+  positions (0 to 35). The block's own positions are ``n = 2`` to
+  ``2 * nrb + 1``, and ``m = n - 2`` (0 to ``M - 1``, ``M = 2 * nrb``) numbers
+  them.
+* A complex sample is a 16-bit I and a 16-bit Q in two's complement. ``>>`` is
+  an arithmetic shift right, which rounds toward minus infinity.
+
+Despreading
+-----------
+
+The stream sends the first DMRS symbol of the block, then the second, each in
+ascending subcarrier order. Word ``i`` of the body is symbol
+``s = i / (12 S)`` and stream subcarrier ``k = i mod (12 S)``, which lies in
+stream RB ``q = k / 12`` at subcarrier ``c = k mod 12``. Its group is
+``g = (c mod 6) / 2`` and it is the first (``k' = 0``) or second
+(``k' = 1``) RE of its pair.
+
+For each pair, each antenna and each of I and Q, the frequency cover is
+stripped with a halving sum and difference:
+
+.. code-block:: text
+
+   a(f=0) = (y0 + y1) >> 1
+   a(f=1) = (y0 - y1) >> 1
+
+where ``y0`` is the pair's first RE and ``y1`` its second. Both results always
+fit in 16 bits.
+
+In the first symbol the two results are written to the pilot banks at the
+locations of ports ``2g + f`` (``t = 0``). In the second symbol the
+time-cover combine reads the first symbol's value ``a0`` of each ``f``, and
+with the second symbol's ``a1`` writes
+
+.. code-block:: text
+
+   p(t=0) = (a0 + a1) >> 1     to port 2g + f,      the address just read
+   p(t=1) = (a0 - a1) >> 1     to port 6 + 2g + f
+
+Both stages scale by one half and round toward minus infinity, so a legal
+full-scale input never wraps. The results are the despread pilots ``x_p[n]``
+of all twelve ports.
+
+The combine loop is five cycles from the read address at the SRAM pins to the
+write at the SRAM pins: address register, SRAM read, read data register,
+add-and-select register, write. Each address is read once and written once in
+the second symbol, so the loop has no read-after-write hazard.
+
+Pilot banks
+-----------
+
+Four ``fakeram_256x128`` macros hold the despread pilots. A pilot word holds
+one port at one position for the four antennas, in the RE word layout.
+Position ``n`` of port ``p`` (with its ``t`` and ``g``) is stored at
+
+.. code-block:: text
+
+   v       = n + t + g
+   bank    = v mod 4
+   address = 128 * half + 10 * p + v / 4
+
+The half alternates with every block that the parser accepts, starting at 0
+after reset. The offset ``v / 4`` is at most 9, so a port takes ten addresses
+of each bank and a half takes 120 words of 128.
+
+In the second symbol a pair costs four accesses on bank ``(n + g) mod 4`` (two
+reads and two writes) and two writes on the next bank. The despreader has
+priority on every bank; the lanes' prefetch reads take the free cycles.
+
+Detection metrics
+-----------------
+
+While the second symbol is combined, the port detector accumulates four sums
+for each port ``p`` over the block's own positions ``m = 0`` to ``M - 1`` and
+the four antennas ``a``. With ``x = x_p,a[m]`` and ``e(m)`` the sum over the
+antennas of ``I^2 + Q^2``:
+
+.. code-block:: text
+
+   E[p] = sum over m of e(m)
+   A[p] = sum over m of w(m) e(m),     w = 1 at m = 0 and m = M-1, else 2
+   C[p] = sum over m >= 1 and a of x[m] conj(x[m-1])            (complex)
+   D[p] = sum over m >= 2 and a of |x[m] - 2 x[m-1] + x[m-2]|^2
+
+``A`` is twice the energy over the ``M - 1`` position pairs that ``C`` uses,
+so ``|C| <= A / 2``. ``D`` is the residual of a straight-line fit over three
+adjacent pilots. For a slowly varying channel with noise of energy ``N`` per
+position, ``D`` has about ``6 N`` per term. Guard positions take no part in
+the metrics. The widths are ``E`` 39 bits, ``A`` 40 bits, each part of ``C``
+40 bits signed and ``D`` 43 bits, none of which can overflow (a 16-RB block
+of -32768 on every component reaches exactly 2^38 in ``E``).
+
+The magnitude of a complex sum is approximated as
+
+.. code-block:: text
+
+   mag(x, y) = max(|x|, |y|) + (min(|x|, |y|) >> 2) + (min(|x|, |y|) >> 3)
+
+which lies between 0.97 and 1.07 times the true magnitude.
+
+Noise floor
+-----------
+
+The noise floor ``N`` is an energy per position (four antennas). It comes
+from the serving ports alone, because every candidate may carry a user:
+
+.. code-block:: text
+
+   S_srv = number of serving ports
+   N     = max(noise_min, (sum of D[p] over serving p) / (6 * S_srv * (M - 2)))
+
+with integer division. Where ``S_srv`` is 0 or ``M`` is 2 (a one-RB block), the
+floor is ``noise_min``.
+
+The fit residual also holds the channel's curvature across three pilots. At a
+pilot spacing of 180 kHz that term is small for short delay spreads and large
+for long ones: the reference model reads the floor at 1.0 to 1.3 times the
+true noise at 0.1 us rms and 30 dB, but 11 to 16 times at 0.4 us and about
+150 times at 0.8 us. A co-scheduled user 10 dB above the noise is then missed
+beside strong serving ports in a dispersive channel. This is a known
+limitation of the block; ``noise_min`` can only raise the floor.
+
+Port detection
+--------------
+
+A candidate port lies in a CDM group without data (``g < cdm_groups``) and is
+not serving. Candidate ``p`` is detected when
+
+.. code-block:: text
+
+   16 * E[p]  >  threshold * N * M  +  ((leak * E[p xor 1]) >> 12)
+
+``threshold`` is an unsigned Q4.4 factor and ``leak`` an unsigned Q0.16 factor,
+both from CONFIG. ``p xor 1`` is the port's frequency-cover partner; the leak
+term keeps a strong port's residual-delay leakage from reading as a user.
+With no candidate the detected mask is empty.
+
+The estimated ports are the serving ports in ascending port number, then the
+detected ports by falling ``E`` (the lower port number first where two are
+equal), at most eight in all. The overflow flag is set when serving and
+detected ports together exceed eight. The output header reports every
+detected port, estimated or not.
+
+Delay-spread selection
+----------------------
+
+Each estimated port ``p`` gets one of four coefficient sets. With
+
+.. code-block:: text
+
+   den = A[p] - 2 * (M - 1) * noise_min      (signed)
+   num = 2 * mag(Re C[p], Im C[p])
+
+the set is the number of the three CONFIG thresholds ``ds_threshold[i]``
+(unsigned Q0.8) for which ``256 * num < ds_threshold[i] * den``. Where
+``den <= 0`` the set is 0. A channel that is flat across a pilot spacing gives
+a ratio near 1 and set 0; a long delay spread gives a low ratio and a higher
+set. The ratio uses the same ``M - 1`` pairs in its numerator and denominator,
+so it does not depend on the RB count. The noise is taken from the configured
+``noise_min`` and not from the measured floor, because the floor's curvature
+term (see Noise floor) would bias long channels toward short sets; neither
+uses ``C``, so the ratio follows the channel. Software sets ``noise_min`` to
+its estimate of the noise energy per position.
+
+A block that selects a set marked invalid (never written since reset, or
+touched by a truncated COEF packet) is still filtered and carries the
+invalid-set flag in its header.
+
+Filtering
+---------
+
+A job is one estimated port and one of the block's RBs. It produces 12
+subcarriers for four antennas. Each output uses four pilots of the port's own
+group, and its weights depend only on its offset from the pilot grid.
+
+The job reads the six pilots ``P[j]`` for ``j = -2`` to ``3`` at positions
+``n = 2 r + 2 + j`` (the RB before, the RB itself and the RB after), where
+``r`` is the job's RB in the block (0 to ``nrb - 1``). Output subcarrier ``k``
+(0 to 11) selects a coefficient word ``w`` and four pilots ``x0`` to ``x3``
+by the first rule that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - condition
+     - word ``w``
+     - pilots ``x0, x1, x2, x3``
+   * - one-RB allocation
+     - allocation RB count is 1
+     - ``17 + (|2k - 4g - 7| - 1) / 2``
+     - ``P[0], P[1], 0, 0`` if ``2k < 4g + 7``, else ``P[1], P[0], 0, 0``
+   * - lower edge
+     - first RB of the allocation and ``k <= 2g + 6``
+     - ``k - 2g + 10``
+     - ``P[0], P[1], P[2], P[3]``
+   * - upper edge
+     - last RB of the allocation and ``k >= 2g + 1``
+     - ``2g + 17 - k``
+     - ``P[1], P[0], P[-1], P[-2]``
+   * - interior
+     - otherwise
+     - ``(u mod 12) / 2``, with ``u = 2k - 4g - 1``
+     - ``P[j0] .. P[j0 + 3]``, ``j0 = floor(u / 12) - 1``
+
+The first RB of the allocation is RB 0 of a block without a lower guard; the
+last is RB ``nrb - 1`` of a block without an upper guard. Divisions here are
+integer divisions of non-negative numbers, ``mod`` gives a result from 0 to
+11 and ``floor`` rounds toward minus infinity. In the interior case ``u`` is
+twice the output's offset from the first pilot of the RB, the word is
+the offset within the pilot interval (0 to 5), and the four pilots are the two
+nearest on each side. The edge rule uses the second pilot from the edge in the
+port's own group, so the lower edge covers subcarriers 0 to ``2g + 6`` of the
+first RB and the upper edge subcarriers ``2g + 1`` to 11 of the last. Both
+edges use the eleven words 6 to 16; the upper edge reads them mirrored, with
+its taps reversed. No rule reads a pilot outside the allocation.
+
+The coefficient address is ``32 * set + w``. A coefficient word holds four
+signed Q2.14 taps ``c0`` to ``c3``. For each antenna, and for I and Q alike,
+
+.. code-block:: text
+
+   y = saturate16((c0*x0 + c1*x1 + c2*x2 + c3*x3 + 8192) >> 14)
+
+where ``saturate16`` limits to -32768 and 32767. Words 25 to 31 of each set
+are not used.
+
+The coefficient sets are computed by software from the MMSE interpolation
+formula for the delay spread of each set. The test cases use four sets for a
+uniform delay profile centred on zero, of 0.1, 0.4, 0.8 and 1.2 us rms at a
+design SNR of 20 dB, with delay-spread thresholds of 242, 197 and 120 (Q0.8),
+a detection threshold of 48 (3.0 in Q4.4) and a leak factor of 328 (0.005 in
+Q0.16). These are settings of the test cases and not of the block.
+
+Lane schedule
+-------------
+
+``LANES`` lanes (1 to 3, default 2) filter in lockstep. For each estimated
+port in order, the block's RBs are cut into groups. An RB that holds an
+allocation edge (the first or last RB of the allocation, or the one RB of a
+one-RB allocation) forms a group of its own; the other RBs are grouped in
+ascending order, ``LANES`` at a time, and a group ends before an edge RB. Lane
+``l`` of a group takes its ``l``-th RB. In a group all lanes use the same
+coefficient word in the same cycle, since the interior word depends only on
+``k`` and ``g``.
+
+A lane computes one subcarrier for two antennas each cycle (16 products), so a
+job takes 24 cycles: cycle ``2k`` gives antennas 0 and 1 of subcarrier ``k``
+and cycle ``2k + 1`` antennas 2 and 3. Four cycles give one 256-bit estimate
+word. A group's pilots (``2 * LANES + 4`` words) are fetched while the
+previous group computes.
+
+Estimate banks
+--------------
+
+Six ``fakeram7_256x256`` macros hold the estimates in two buffers of eight
+ports by sixteen RBs by six words. Word ``w`` (subcarriers ``2w`` and
+``2w + 1``) of RB ``r`` for estimated port slot ``e`` (0 to 7) is stored at
+
+.. code-block:: text
+
+   bank    = (w + r) mod 6
+   address = 128 * buffer + 16 * e + r
+
+The buffer alternates with every filtered block, starting at 0. The lanes of
+a group write different banks in the same cycle, because ``r`` differs. Lane
+writes have priority; an egress read that meets a write on its bank retries in
+the next cycle.
+
+Egress
+------
+
+For each filtered block the egress sends one header word and then the
+estimates, by estimated port slot, RB and word, with ``m_axis_tlast`` on the
+last word. A block with no estimated port sends its header alone, with
+``tlast``. The egress issues a bank read only while its output buffer has a
+free entry for every read in flight. The buffer has four entries of 256 bits,
+which covers the read round trip, because a macro's read data does not survive
+its next access.
+
+Packets
+-------
+
+Every packet starts with a header word whose ``tdata[127:120]`` is its type,
+and ends with ``tlast``. Type codes avoid 0x00 and 0xFF. The types are CONFIG
+(0xC1, one word), COEF (0xC2) and BLOCK (0xC3). The field layouts are in the
+interface notes.
+
+The ingress FIFO word carries a start-of-packet bit beside ``tlast``. It is
+set on the FFT side for the first word after ``tlast`` (or after an FFT
+reset), from an in-packet flag that only ``fft_rst_n`` clears. The parser
+starts a packet at every start-of-packet word:
+
+* a start-of-packet word in the middle of a packet drops the packet in
+  progress as a length error and starts the new one;
+* a packet whose ``tlast`` comes early or late is dropped as a length error, up
+  to its ``tlast``;
+* a word without start-of-packet outside a packet is dropped and sets the
+  length-error flag once for its run of words (this is the tail of a packet
+  cut by a core reset);
+* an unknown type is dropped up to ``tlast`` as a type error;
+* a CONFIG with an out-of-range field, a BLOCK that lies outside the
+  allocation, whose guard flags disagree with the allocation, or that comes
+  before any CONFIG, and a COEF whose range exceeds the memory, are dropped as
+  field errors.
+
+Each error sets a flag that the next output header carries and clears.
+
+Some cases meet more than one rule:
+
+* field checks come before the length check, so a CONFIG without ``tlast``
+  is a length error and is not applied, and a BLOCK or COEF header that
+  carries ``tlast`` is an early ``tlast``;
+* a packet dropped for its type or a field is discarded up to ``tlast``
+  without a length check, and a start-of-packet word during that discard
+  starts the next packet without a further error;
+* a COEF with a field error writes nothing and leaves the sets' validity
+  alone; the sets touched by a COEF are those that hold any address of its
+  header's range;
+* a BLOCK with ``nrb`` of 0 or above 16 is a field error.
+
+The pilot half and the estimate buffer alternate with every accepted block,
+including a block with no estimated port. The coefficient memory keeps its
+contents through a core reset; only the sets' validity is cleared.
+
+CONFIG takes effect for every BLOCK that follows it. Each BLOCK takes a copy
+of the configuration as its own context when its header is accepted, so a
+CONFIG between blocks never changes a block in flight.
+
+A COEF packet writes its words only after every earlier block has left the
+filter lanes (the parser stalls at the COEF header until then), so blocks
+before it use the old coefficients and blocks after it the new ones. A COEF
+packet that ends correctly marks every set that it touched valid; one cut
+short or overlong marks them invalid. All sets are invalid after a core reset.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period in ``func``
+     - period in ``shift``
+     - clocks
+   * - ``clk_core``
+     - ``core_clk``
+     - 941 ps
+     - 10 ns
+     - every register but the FIFO write side
+   * - ``clk_fft``
+     - ``fft_clk``
+     - 2,034.5 ps
+     - 10 ns
+     - the FIFO write side
+
+The clocks are asynchronous. Only the FIFO's Gray pointers, the reset states
+and the FIFO words (qualified by the Gray pointers) cross between them. Every
+crossing is bounded by a maximum delay of one core period with clock latency
+ignored, and has no hold check.
+
+``clk_core`` has one root clock gate for each of these units: the despreader,
+the detector with the delay-spread unit, each lane, the sequencer with the
+estimate writer, and the egress. The ingress read side, the parser and the
+configuration registers are ungated. A root gate's enable is the unit's
+registered busy signal or its reset, so every gated flop is clocked while the
+reset is held. Synthesis adds gates for register banks with enables, at the
+leaves. Every gate's test pin is on the test-enable net ``scan_en``, so all
+gates pass the clock in ``shift``.
+
+Resets
+------
+
+``core_rst_n`` and ``fft_rst_n`` are asserted asynchronously and released
+through a two-stage ``reset_sync`` in their own domain. The reset
+synchronizers are bypassed when ``test_mode`` is 1. Every other flop uses a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous
+reset.
+
+Each reset must be held low for at least 16 ``fft_clk`` cycles (32.6 ns, 35
+``core_clk`` cycles). That covers the synchronizer of the other domain
+(three cycles of the slower clock), the four-cycle delay before the FIFO write
+pointer clears, and the deepest pipeline of the core (under 30 cycles).
+
+* **Core reset alone.** Every block in flight is dropped, the configuration
+  and the coefficient validity return to their defaults, and the egress holds
+  ``m_axis_tvalid`` low. The FIFO is emptied: the FFT side sees the core reset
+  through a synchronizer, holds ``s_axis_tready`` low and clears its write
+  pointer. The FFT side's in-packet flag is kept, so the rest of a packet cut
+  by the core reset reaches the parser without start-of-packet and is dropped
+  as a length error.
+* **FFT reset alone.** The FFT side holds ``s_axis_tready`` low at once and
+  clears its in-packet flag. Its write pointer is cleared only four
+  ``fft_clk`` cycles after the reset is asserted, after the reset state has
+  reached the core side, so that the core never reads a stale entry on a
+  pointer change that outruns the reset state. The core side stops reading
+  while it sees the FFT reset and clears its read pointer. A packet cut by the
+  FFT reset is dropped by the parser as a length error when the next
+  start-of-packet word arrives. The configuration and the blocks already
+  parsed are kept.
+* **Both.** The two proceed independently; the result is that of a core reset.
+
+``s_axis_tready`` stays low until both sides are out of reset and the read and
+write pointers agree. No port accepts a transfer while the logic behind it is
+in reset.
+
+Test
+----
+
+Full scan uses 16 chains, 14 on ``clk_core`` and 2 on ``clk_fft``. No chain
+crosses a domain, so no lockup latch is needed. Flops are swapped to ``SDFH``
+scan flops after floorplan and stitched by location after global placement.
+Reset synchronizers stay out of the chains. In ``shift``, ``scan_en`` and
+``test_mode`` are 1, every clock gate passes the clock and the reset
+synchronizers are bypassed. Both clocks are timed at 10 ns. ``scan_out`` is
+tied low in the RTL until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is a 1.2:1 rectangle. The core follows from 52% utilization,
+counted as standard-cell plus macro area over core area at floorplan. The
+macros take 22,737 um^2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um^2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 4
+     - 5,617.9
+   * - ``fakeram7_256x256``
+     - 33.25 x 84.00
+     - 6
+     - 16,758.0
+   * - ``fakeram7_128x64``
+     - 16.72 x 21.60
+     - 1
+     - 361.2
+
+With about 8,000 um^2 of cells the first core is about 266 x 222 um. The
+column positions below are redone, keeping their order, once synthesis gives
+the cell area; the floorplan script computes them from the LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - contents
+   * - 0 to 35
+     - ``ingress_fifo``, ``packet_parser``, ``s_axis_`` pins centred on the west edge
+   * - 35.00 to 51.72
+     - pilot column W, P0 and P1, MY (pins east)
+   * - 51.72 to 74.00
+     - despread channel: despreader, detector, delay spread, pilot arbiters
+   * - 74.00 to 90.72
+     - pilot column E, P2 and P3, R0 (pins west)
+   * - 90.72 to 123.97
+     - estimate column A, E0 and E1, MY (pins east), back to back with column E
+   * - 123.97 to 184.00
+     - lane region: lanes, sequencer, writer, egress read mux for E0 to E3, coefficient SRAM at the north edge
+   * - 184.00 to 217.25
+     - estimate column B, E2 and E3, R0 (pins west)
+   * - 217.25 to 250.50
+     - estimate column C, E4 and E5, MY (pins east), back to back with column B
+   * - 250.50 to 266
+     - ``egress``, ``m_axis_`` pins along the east edge
+
+Every macro column has one macro flush with the north core edge and one with
+the south edge, which leaves a band of about 54 um at mid-height for the
+west-to-east data path. Macros keep R0 or MY, so their pins, all on one
+vertical edge on M4, face the logic that uses them. ``core_clk`` and
+``core_rst_n`` sit on the south edge, scan pins on the north edge, and
+``fft_clk`` and ``fft_rst_n`` on the west edge.
+
+Power grid
+----------
+
+M1 and M2 carry the followpin rails. Wide M5 vertical straps (0.216 um or
+more) carry most of the current. On M6 and M7 only the minimum width fits
+between reserved tracks: a 0.16 um strap needs 0.304 um with its 0.072 um
+spacing, while the gap between top-level wires on two reserved tracks is
+0.288 um. The M6 and M7 straps are therefore groups of 0.032 um wires on the
+free tracks. The block's supply pins are its M7 straps. Each SRAM gets a macro
+grid from its M4 pins to M5.
+
+The chip grid crosses the block on M8 with one VDD and one VSS strap in every
+20 um of height. The points where those straps cross our M7 straps of the same
+net are the feed points of the drop analysis. The limit is 2% of 0.63 V
+(12.6 mV) per rail at SS, with 4 mW for each 256x128 macro, 7 mW for each
+256x256 and 1.5 mW for the 128x64 (59.5 mW in all), and it is the block's own
+drop from those feed points.
+
+Product rules
+-------------
+
+A rule script applies these rules to a run-time copy of the platform settings
+at build time, only tightening them, and a report script measures each on the
+routed database:
+
+* one placement site (54 nm) of padding on each side of scan flops, clock
+  gates and cells with four or more inputs, at every legalization;
+* clock trunks, from the root through the gates and the upper tree levels, on
+  M5 to M7 for at least 95% of their length;
+* every fifth M6 and M7 track (track index divisible by 5 from the platform's
+  track origin) free of block shapes, kept by routing obstructions, with the
+  power straps between them. The report measures the spacing from every block
+  shape to the outline of a minimum-width wire on each reserved track.
+
+Timing budget
+-------------
+
+The core period is 941 ps with 28 ps of setup uncertainty, 8 ps of hold
+uncertainty and 5% OCV. The SRAMs have only a typical view, so they carry a
+10% derate and their figures are estimates. Their clock-to-output is 218 ps
+(240 ps derated) and their setup and hold 50 ps. A lane multiply takes two
+stages and the tap sum with rounding a third. Placed timing at SS, with scan
+flops, clock gates, OCV and uncertainty in, should be within 5% of the period
+(47 ps) before routing starts.
+
+Port budgets count from the mean clock arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - left inside
+   * - ``s_axis_tdata``, ``tvalid``, ``tlast``
+     - ``clk_fft``
+     - 810 ps input
+     - 1,224 ps less setup and uncertainty
+   * - ``s_axis_tready``
+     - ``clk_fft``
+     - 810 ps output
+     - 1,224 ps less clock-to-output
+   * - ``m_axis_``
+     - ``clk_core``
+     - 425 ps
+     - 516 ps
+   * - ``scan_in``, ``scan_out``
+     - both, in ``shift``
+     - 4 ns
+     - 6 ns
+
+Every port is driven by ``BUFx2_ASAP7_75t_R``. Loads are 4 fF on ``s_axis_``,
+because the FFT abuts the block, and 8 fF elsewhere.
+
+Clock targets at SS are an insertion delay of at most 350 ps, a skew of at
+most 80 ps over every sink of a clock (macros included), and trunks on M5 to
+M7 for at least 95% of their length. The trunk buffers and root gates are SLVT
+(about 30 ps a stage at SS) and count toward the SLVT share, which is at most
+28% of cells. The SRAM clock pins hang on their own branch, at most 40 ps
+ahead of the registers that drive them at SS, with one hold cell budgeted at
+each SRAM input. The ``m_axis_`` registers must sit within 47 ps (5% of the
+period) of the mean arrival.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - block input at the full FFT rate (432 words with guards)
+     - about 940
+   * - block filtering, 8 ports, 16 RBs, 2 lanes (8 ports x 8 groups x 24)
+     - 1,536
+   * - first and last block of an allocation, one extra edge group per port
+     - 192 each
+   * - 273-RB carrier (17 full blocks, one of 1 RB, fill and drain)
+     - about 27,900
+
+The filter is the bottleneck, so ``s_axis_tready`` falls for part of every
+block. The budget is 30,000 cycles, so a block change and lost arbitration may
+cost at most about 100 cycles per block.
+
+Power
+-----
+
+Idle standard-cell power, with both clocks running between DMRS occasions,
+must be at most 15% of full load. The root clock gates stop every gated unit
+while it is idle; the ingress, parser and configuration registers and the
+clock trees stay active.
