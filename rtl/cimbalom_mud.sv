@@ -192,7 +192,6 @@ module cimbalom_mud
   logic           detect_ready;
   block_context_t detect_context;
   detection_t     detect_result;
-  logic [45:0]    noise_floor;
   logic [3:0]     metric_port;
   logic [38:0]    metric_pair_energy;
   logic [38:0]    metric_correlation_re;
@@ -228,7 +227,6 @@ module cimbalom_mud
     .detect_ready          (detect_ready),
     .detect_context        (detect_context),
     .detect_result         (detect_result),
-    .noise_floor           (noise_floor),
     .metric_port           (metric_port),
     .metric_pair_energy    (metric_pair_energy),
     .metric_correlation_re (metric_correlation_re),
@@ -244,7 +242,6 @@ module cimbalom_mud
     .detect_ready          (detect_ready),
     .detect_context        (detect_context),
     .detect_result         (detect_result),
-    .noise_floor           (noise_floor),
     .metric_port           (metric_port),
     .metric_pair_energy    (metric_pair_energy),
     .metric_correlation_re (metric_correlation_re),

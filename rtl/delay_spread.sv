@@ -11,7 +11,6 @@ module delay_spread
   output logic           detect_ready,
   input  block_context_t detect_context,
   input  detection_t     detect_result,
-  input  logic [45:0]    noise_floor,
 
   output logic [3:0]     metric_port,
   input  logic [38:0]    metric_pair_energy,
@@ -37,10 +36,9 @@ module delay_spread
   } state_t;
 
   state_t      state;
-  logic [45:0] noise;
   logic [4:0]  span;              // M - 1
   logic [2:0]  scale_bit;
-  logic [50:0] noise_term;        // (M - 1) N
+  logic [36:0] noise_term;        // (M - 1) noise_min
   logic [11:0] detected_mask;
   logic        overflow;
   logic [3:0]  count;
@@ -56,7 +54,7 @@ module delay_spread
   logic [38:0] imaginary_size;
   logic [38:0] larger;
   logic [38:0] smaller;
-  logic [52:0] denominator;
+  logic [40:0] denominator;
   logic        ratio_large;
   logic [39:0] remainder;
   logic [39:0] divisor;
@@ -149,7 +147,6 @@ module delay_spread
       overflow      <= detect_result.overflow;
       count         <= detect_result.count;
       ports         <= detect_result.ports;
-      noise         <= 46'(detect_context.noise_min);
       span          <= {detect_context.nrb[3:0] - 4'd1, 1'b1};
       last_slot     <= 3'(detect_result.count - 4'd1);
     end
@@ -170,14 +167,14 @@ module delay_spread
 
   // NOISE TERM
 
-  // (M - 1) N, one bit of M - 1 a cycle
+  // (M - 1) noise_min, one bit of M - 1 a cycle
   always_ff @(posedge clk) begin
     if (state == IDLE && detect_valid) begin
       scale_bit  <= 3'd4;
       noise_term <= '0;
     end else if (state == SCALE) begin
       scale_bit  <= scale_bit - 3'd1;
-      noise_term <= (noise_term << 1) + (span[scale_bit] ? 51'(noise) : 51'd0);
+      noise_term <= (noise_term << 1) + (span[scale_bit] ? 37'(out_context.noise_min) : 37'd0);
     end
   end
 
@@ -197,7 +194,7 @@ module delay_spread
     if (state == ORDER) begin
       larger      <= real_size > imaginary_size ? real_size : imaginary_size;
       smaller     <= real_size > imaginary_size ? imaginary_size : real_size;
-      denominator <= 53'(pair_energy) - {1'b0, noise_term, 1'b0};
+      denominator <= 41'(pair_energy) - {3'b0, noise_term, 1'b0};
     end
   end
 
@@ -236,7 +233,7 @@ module delay_spread
   // same holds where den <= 0.
   always_ff @(posedge clk) begin
     if (state == DIVIDE && digit == 2'd3) begin
-      ratio_large <= $signed(denominator) <= 0 || 53'(remainder) >= denominator;
+      ratio_large <= $signed(denominator) <= 0 || 41'(remainder) >= denominator;
     end
   end
 

@@ -23,7 +23,6 @@ module port_detector
   input  logic              detect_ready,
   output block_context_t    detect_context,
   output detection_t        detect_result,
-  output logic [45:0]       noise_floor,
 
   input  logic [3:0]        metric_port,
   output logic [38:0]       metric_pair_energy,
@@ -162,7 +161,8 @@ module port_detector
   logic              divide_busy;
   logic [46:0]       quotient;
   logic [45:0]       noise;
-  logic [12:0]       threshold_scale;   // threshold times M
+  logic [12:0]       threshold_scale; // threshold times M
+  logic [12:0]       scale_bits;      // its bits still to apply, next in [12]
   logic [3:0]        scale_bit;
   logic              scale_high;      // second cycle of a bit, for the upper half
   logic [29:0]       scale_low;
@@ -191,6 +191,8 @@ module port_detector
   logic [3:0]        append_port;
   logic [11:0]       rank_match;
   logic [3:0]        ranked_port;
+  logic              ranked_detected;
+  logic [3:0]        ranked_port_held;
 
   // BLOCK CONTROL
 
@@ -415,8 +417,8 @@ module port_detector
     logic [1:0][42:0] last;
     logic [22:0]      low;
     logic [20:0]      high;
-    first  = compress(total, rows[0], rows[1]);
-    second = compress(rows[2], rows[3], first[0]);
+    first  = compress(rows[0], rows[1], rows[2]);
+    second = compress(rows[3], total, first[0]);
     last   = compress(first[1], second[0], second[1]);
     low    = 23'(last[0][21:0]) + 23'(last[1][21:0]);
     high   = last[0][42:22] + last[1][42:22] + 21'(carry_in);
@@ -615,7 +617,7 @@ module port_detector
         end
 
         FILL: begin
-          if (count == 6'd11) begin
+          if (count == 6'd12) begin
             state <= HOLD;
           end
         end
@@ -754,23 +756,23 @@ module port_detector
   always_ff @(posedge clk) begin
     logic [30:0] low;
     if (noise_state == NOISE_DIVIDE) begin
+      scale_bits     <= threshold_scale;
       scale_bit      <= 4'd12;
       scale_high     <= 1'b0;
       threshold_term <= '0;
     end else if (noise_state == NOISE_SCALE && !scale_high) begin
-      low         = {threshold_term[28:0], 1'b0} + (threshold_scale[scale_bit] ? 31'(noise[29:0]) : 31'd0);
+      low         = {threshold_term[28:0], 1'b0} + (scale_bits[12] ? 31'(noise[29:0]) : 31'd0);
       scale_low   <= low[29:0];
       scale_carry <= low[30];
       scale_high  <= 1'b1;
     end else if (noise_state == NOISE_SCALE) begin
-      threshold_term <= {threshold_term[57:29] + (threshold_scale[scale_bit] ? 29'(noise[45:30]) : 29'd0)
+      threshold_term <= {threshold_term[57:29] + (scale_bits[12] ? 29'(noise[45:30]) : 29'd0)
                          + 29'(scale_carry), scale_low};
+      scale_bits     <= scale_bits << 1;
       scale_bit      <= scale_bit - 4'd1;
       scale_high     <= 1'b0;
     end
   end
-
-  assign noise_floor = noise;
 
   // RANKING
 
@@ -875,17 +877,24 @@ module port_detector
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (state == FILL) begin
+      ranked_detected  <= count <= 6'd11 && rank_match != '0 && detected[ranked_port];
+      ranked_port_held <= ranked_port;
+    end
+  end
+
   // Serving ports in ascending order while the ranking runs, then the
-  // detected ports by rank.
+  // detected ports by rank, one cycle behind the search.
   always_comb begin
     append      = 1'b0;
     append_port = '0;
     if (state == RANK && count < 6'd12 && serving[count[3:0]]) begin
       append      = 1'b1;
       append_port = count[3:0];
-    end else if (state == FILL && rank_match != '0 && detected[ranked_port]) begin
+    end else if (state == FILL && count != 6'd0 && ranked_detected) begin
       append      = 1'b1;
-      append_port = ranked_port;
+      append_port = ranked_port_held;
     end
   end
 
