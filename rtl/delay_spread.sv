@@ -24,10 +24,11 @@ module delay_spread
   output detection_t     out_detection
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     SCALE,
     READ,
+    ABSOLUTE,
     ORDER,
     MAGNITUDE,
     DIVIDE,
@@ -50,6 +51,8 @@ module delay_spread
   logic [1:0]  digit;
 
   logic [38:0] pair_energy;
+  logic [38:0] correlation_re;
+  logic [38:0] correlation_im;
   logic [38:0] real_size;
   logic [38:0] imaginary_size;
   logic [38:0] larger;
@@ -92,6 +95,10 @@ module delay_spread
         end
 
         READ: begin
+          state <= ABSOLUTE;
+        end
+
+        ABSOLUTE: begin
           state <= ORDER;
         end
 
@@ -185,8 +192,16 @@ module delay_spread
   always_ff @(posedge clk) begin
     if (state == READ) begin
       pair_energy    <= metric_pair_energy;
-      real_size      <= absolute(metric_correlation_re);
-      imaginary_size <= absolute(metric_correlation_im);
+      correlation_re <= metric_correlation_re;
+      correlation_im <= metric_correlation_im;
+    end
+  end
+
+  // The detector's read port resolves carries, so the magnitude waits a cycle
+  always_ff @(posedge clk) begin
+    if (state == ABSOLUTE) begin
+      real_size      <= absolute(correlation_re);
+      imaginary_size <= absolute(correlation_im);
     end
   end
 

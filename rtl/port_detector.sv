@@ -47,22 +47,12 @@ module port_detector
     NOISE_READY
   } noise_state_t;
 
-  // The ring rotates once per port, in the order the ports come in.
+  // The ring rotates once per port, in the order the ports come in: positions
+  // 2q and 2q+1 hold the cover pair of group q/2 and time cover q mod 2. It is
+  // written as arithmetic because a case table becomes a ROM in Yosys, whose
+  // initial contents the netlist simulations fill at random.
   function automatic logic [3:0] ring_port(input logic [3:0] position);
-    case (position)
-      4'd0:    return 4'd0;
-      4'd1:    return 4'd1;
-      4'd2:    return 4'd6;
-      4'd3:    return 4'd7;
-      4'd4:    return 4'd2;
-      4'd5:    return 4'd3;
-      4'd6:    return 4'd8;
-      4'd7:    return 4'd9;
-      4'd8:    return 4'd4;
-      4'd9:    return 4'd5;
-      4'd10:   return 4'd10;
-      default: return 4'd11;
-    endcase
+    return (position[1] ? 4'd6 : 4'd0) + {position[3:2], 1'b0} + {3'd0, position[0]};
   endfunction
 
   function automatic logic [3:0] wrap(input logic [4:0] position);
