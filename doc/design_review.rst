@@ -25,7 +25,7 @@ First review
      - high
      - The FFT side removes the sequence (interface notes, FFT-side
        requirements).
-     - open
+     - Bench run ``detection`` (both ports of a cover pair); model test of the leak with and without the sequence.
    * - DR-02
      - One interior coefficient word built for group 0 and applied to group 2
        estimates a subcarrier four positions away; the plain mirror is wrong
@@ -34,7 +34,7 @@ First review
      - Each output uses the four nearest pilots of its own group, so weights
        depend only on the offset from the pilot grid (specification,
        Filtering).
-     - open
+     - Bench run ``filtering`` (every group at both edges and interior, 1, 2, 16 and 17 RBs); model test against the float MMSE estimate, better than -50 dB.
    * - DR-03
      - One CDM group without data, serving 1000 and 1001, user on 1006 and
        1007 at 10 N: a floor taken from candidates reads 11 N and nothing is
@@ -43,27 +43,27 @@ First review
      - The floor comes from the serving ports' three-pilot fit residual,
        bounded below by the configured minimum; no candidate gives an empty
        mask.
-     - open
+     - Bench run ``detection`` (user on 1006 and 1007 at 10 N, ten candidates, one, none). The same case at 0.4 us delay spread fails in the model and stays listed (specification, Noise floor).
    * - DR-04
      - The ratio \|R1\|/R0 of a flat channel is 0.969 over 16 RBs and 0.5 over
        one, and a port 3 N above noise reads as a long delay.
      - medium
      - R0 over the same position pairs as R1, and the floor subtracted from
        it (specification, Delay-spread selection).
-     - open
+     - Bench run ``detection`` (flat channel at 1, 4 and 16 RBs, low SNR); model test.
    * - DR-05
      - A serving port at 35 dB with 0.5 us mean delay leaks -26.5 dB into its
        frequency-cover partner, which then reads as a user.
      - medium
      - The FFT side compensates the timing offset, and the detector adds a
        leak factor times the partner's energy to the threshold.
-     - open
+     - Bench run ``detection`` and a model test. The model test also passes with a leak factor of 0, because the curvature term already raises the floor, so the leak term is not exercised (weakness).
    * - DR-06
      - A gated unit's enable stays 0 during reset, so its synchronously reset
        flops (m_axis_tvalid among them) keep random values.
      - high
      - Each root gate's enable is the unit's busy signal or its reset.
-     - open
+     - Bench run ``reset_both`` (start with scan_en high, then both resets at minimum length). The four-state simulation is still open.
    * - DR-07
      - An FFT reset at word 200 of a 433-word BLOCK leaves the parser waiting
        for 233 more words and swallows the next packet; after a core reset a
@@ -71,34 +71,34 @@ First review
      - high
      - Start-of-packet bit in the FIFO word, parser resynchronization on it,
        type codes that avoid 0x00 and 0xFF.
-     - open
+     - Bench runs ``reset_core`` and ``reset_fft`` (each reset at words 9, 150 and 300 of a BLOCK, then a CONFIG and a BLOCK).
    * - DR-08
      - With one read a cycle and a two-entry skid buffer, a word arrives from
        the SRAM when both entries are full, and the macro does not hold it.
      - high
      - Credit-based reads into a four-entry buffer that covers the read round
        trip.
-     - open
+     - Bench run ``stalls`` (m_axis_tready stalls of 1 to 3 cycles at 25% and 75%).
    * - DR-09
      - The platform's clock-gate map ties the test pin low, so a bank behind
        a synthesized gate shifts on some edges only.
      - high
      - Every gate's test pin on the test-enable net ``scan_en``; the flow
        leaves scan_en and test_mode free.
-     - open
+     - Flow check of the placed design (no clock gate with a constant or open test pin). The scan shift simulation through every chain is open.
    * - DR-10
      - All twelve ports active at equal energy detect nothing (same fault as
        DR-03).
      - high
      - As DR-03.
-     - open
+     - As DR-03.
    * - DR-11
      - A COEF packet with an early tlast has already overwritten part of a
        set.
      - medium
      - The touched sets are marked invalid and blocks that select them are
        flagged.
-     - open
+     - Bench run ``packets`` (truncated COEF then a block, data not compared); model test.
    * - DR-12
      - A BLOCK whose lower guard flag is 0 where the allocation has a
        neighbour passes the length check, and the lanes read stale guard
@@ -106,40 +106,40 @@ First review
      - medium
      - The parser derives the guards from the allocation and drops a
        mismatch.
-     - open
+     - Bench run ``packets``; model test.
    * - DR-13
      - A 0.16 um M6/M7 strap needs 0.304 um with spacing, and only 0.288 um is
        free between two reserved tracks.
      - high
      - M6 and M7 straps are groups of 0.032 um wires on free tracks; wide M5
        straps carry the current.
-     - open
+     - Open: power grid script written; drop analysis and the reserved-track report need the routed database.
    * - DR-14
      - SRAM clocks 40 to 60 ps early miss the 50 ps SRAM hold at FF on every
        SRAM input.
      - high
      - Offset at most 40 ps at SS, one hold cell budgeted per SRAM input, no
        repair chains.
-     - open
+     - Open: needs the clock tree.
    * - DR-15
      - Estimate columns of 33.0 um hold a 33.25 um macro, so neighbours
        overlap by 0.25 um.
      - medium
      - Column positions come from the LEF sizes; abutted pairs; blockages on
        slivers.
-     - open
+     - Flow check of the placed design (macro overlap, orientation, columns).
    * - DR-16
      - Port to egress flops through four LVT trunk stages, two gates and two
        buffer levels comes to 355 to 395 ps, over 350 ps.
      - medium
      - SLVT trunk buffers and root gates, synthesized gates at the leaves.
-     - open
+     - Open: needs the clock tree.
    * - DR-17
      - The 2% drop limit was held to need splitting with the chip grid.
      - medium
      - No change: the limit is the block's own drop from the chip grid's
        feed points, and the integration notes state the chip's share.
-     - open
+     - Open: the integration notes are not written yet.
 
 Second review
 -------------
@@ -163,7 +163,7 @@ specification.
      - high
      - The floor is the three-pilot fit residual, which does not use R1
        (specification, Noise floor and Delay-spread selection).
-     - open
+     - Bench run ``detection`` (sets 0 to 3 follow the channel); model test of the set selection.
    * - DR-19
      - Edge outputs defined as within 1.5 pilot spacings of the allocation
        edge: group 0's subcarriers 7 and 8 index past the eleven edge words,
@@ -173,7 +173,7 @@ specification.
      - The edge ends at the second pilot from the edge in the port's own
        group: subcarriers 0 to 2g + 6 at the lower edge, 2g + 1 to 11 at the
        upper (specification, Filtering).
-     - open
+     - Bench run ``filtering``; model test that the edge rule reads no pilot outside the allocation.
    * - DR-20
      - After an FFT reset the write pointer can reach the core one cycle
        before the reset state, and the core pops a stale entry, replaying an
@@ -182,11 +182,11 @@ specification.
      - The FFT side clears its write pointer four fft_clk cycles after the
        reset is asserted, after the reset state has reached the core
        (specification, Resets).
-     - open
+     - Bench run ``reset_sweep`` (each reset asserted 0 to 8 core cycles into a word's transfer). An RTL simulation with equal synchronizer delays cannot show the race itself.
    * - DR-21
      - A full-scale port with 20,000 on both subcarriers and both symbols
        sums to 40,000 in the time combine and wraps to -25,536.
      - high
      - Both despread stages halve, rounding toward minus infinity, so no
        legal input wraps.
-     - open
+     - Bench run ``detection`` (full-scale equal-symbol block); model test.

@@ -60,6 +60,12 @@ module delay_spread
   logic [40:0] denominator;
   logic        ratio_large;
   logic [39:0] remainder;
+  logic [39:0] quarter;
+  logic [39:0] eighth;
+  logic [39:0] half_sum;
+  logic [39:0] save_sum;
+  logic [39:0] save_carry;
+  logic [39:0] magnitude_2;
   logic [39:0] divisor;
   logic [41:0] divisor_3;        // 3 den
   logic [42:0] shifted;
@@ -70,7 +76,7 @@ module delay_spread
   logic [1:0]  chosen;
 
   function automatic logic [38:0] absolute(input logic [38:0] value);
-    return value[38] ? 39'(-$signed(value)) : value;
+    return value[38] ? ~value + 39'd1 : value;
   endfunction
 
   // SEQUENCE
@@ -167,8 +173,12 @@ module delay_spread
       invalid_set       <= 1'b0;
     end else if (state == SELECT) begin
       slot              <= slot + 3'd1;
-      sets[2*slot +: 2] <= chosen;
       invalid_set       <= invalid_set || !coef_set_valid[chosen];
+      for (int index = 0; index < MAX_PORTS; index++) begin
+        if (slot == 3'(index)) begin
+          sets[2*index +: 2] <= chosen;
+        end
+      end
     end
   end
 
@@ -214,15 +224,16 @@ module delay_spread
   end
 
   // num = 2 mag(Re C, Im C), its three terms through one carry-save level
+  assign quarter     = 40'(smaller >> 2);
+  assign eighth      = 40'(smaller >> 3);
+  assign half_sum    = 40'(larger) ^ quarter;
+  assign save_sum    = half_sum ^ eighth;
+  assign save_carry  = ((40'(larger) & quarter) | (half_sum & eighth)) << 1;
+  assign magnitude_2 = (save_sum + save_carry) << 1;
+
   always_ff @(posedge clk) begin
-    logic [39:0] quarter;
-    logic [39:0] eighth;
-    logic [39:0] half;
     if (state == MAGNITUDE) begin
-      quarter   = 40'(smaller >> 2);
-      eighth    = 40'(smaller >> 3);
-      half      = 40'(larger) ^ quarter;
-      remainder <= ((half ^ eighth) + (((40'(larger) & quarter) | (half & eighth)) << 1)) << 1;
+      remainder <= magnitude_2;
       divisor   <= denominator[39:0];
       divisor_3 <= 42'(denominator[39:0]) + 42'({denominator[39:0], 1'b0});
       digit     <= 2'd3;
@@ -248,7 +259,7 @@ module delay_spread
   // same holds where den <= 0.
   always_ff @(posedge clk) begin
     if (state == DIVIDE && digit == 2'd3) begin
-      ratio_large <= $signed(denominator) <= 0 || 41'(remainder) >= denominator;
+      ratio_large <= denominator[40] || denominator == 41'd0 || 41'(remainder) >= denominator;
     end
   end
 

@@ -1,0 +1,107 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 8
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+
+WORK_HOME := $(abspath $(FLOW_DIR))
+PLATFORM_COPY := $(WORK_HOME)/platform/asap7
+RESULTS := $(WORK_HOME)/results/asap7/cimbalom_mud/base
+LOGS := $(WORK_HOME)/logs/asap7/cimbalom_mud/base
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so it is given here.
+# DFFHQx4 has no scan twin, and SDF and ICG cells are placed by our own scripts.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(WORK_HOME) \
+	PLATFORM_DIR=$(PLATFORM_COPY) \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD_CHECK = $(ORFS) run RUN_LOG_NAME_STEM
+
+.PHONY: ci platform synth floorplan place ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+
+# PLATFORM COPY WITH THE PRODUCT RULES
+platform: $(PLATFORM_COPY)/config.mk
+
+$(PLATFORM_COPY)/config.mk: flow/product_rules.py flow/product_rules.tcl
+	$(PYTHON) flow/product_rules.py --out $(PLATFORM_COPY)
+
+# STAGES
+synth: platform
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_5_place_dp
+	$(MAKE) --no-print-directory report-timing CHECK_STAGE=3_5_place_dp REPORT_MODE=func
+
+# CI runs through global placement and fails on any check.
+ci-flow: floorplan
+	$(ORFS) 3_3_place_gp
+	for mode in flow func shift; do \
+		$(MAKE) --no-print-directory check-flow CHECK_STAGE=3_3_place_gp CHECK_MODE=$$mode || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_3_place_gp
+
+# CHECKS
+CHECK_STAGE ?= 3_5_place_dp
+CHECK_MODE ?= flow
+
+check-flow:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=check_flow_$(CHECK_STAGE)_$(CHECK_MODE) \
+		CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb CHECK_MODE=$(CHECK_MODE)
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=check_floorplan_$(CHECK_STAGE) \
+		CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb
+
+# Timing of a stage's database in a sign-off mode (func or shift)
+REPORT_MODE ?= func
+report-timing:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE)_$(REPORT_MODE) \
+		CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb REPORT_MODE=$(REPORT_MODE) REPORT_NAME=$(CHECK_STAGE)_timing
+
+# The check must reject a copy of the placed database with one macro flipped.
+check-floorplan-selftest:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/flip_macro.tcl) RUN_LOG_NAME_STEM=selftest_flip \
+		CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb FLIPPED_DB=$(WORK_HOME)/selftest/flipped.odb
+	@if $(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=selftest_check \
+		CHECK_DB=$(WORK_HOME)/selftest/flipped.odb; then \
+		echo "check-floorplan-selftest: FAIL, the flipped macro was not caught"; exit 1; \
+	elif grep -q "FAIL orientation" $(LOGS)/selftest_check.log; then \
+		echo "check-floorplan-selftest: PASS, the flipped macro was caught"; \
+	else \
+		echo "check-floorplan-selftest: FAIL, the check stopped for another reason"; exit 1; \
+	fi
+
+# The flow check must reject an overlapping macro, a cut supply pin, an SDC
+# query that matches nothing and an unconstrained output.
+check-flow-selftest:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/break_flow.tcl) RUN_LOG_NAME_STEM=selftest_break \
+		CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb BROKEN_DB=$(WORK_HOME)/selftest/broken.odb \
+		BROKEN_SDC=$(WORK_HOME)/selftest/broken.sdc
+	@if $(ORFS) run RUN_SCRIPT=$(abspath flow/check_flow.tcl) RUN_LOG_NAME_STEM=selftest_check_flow \
+		CHECK_DB=$(WORK_HOME)/selftest/broken.odb FLOW_SDC_FILE=$(WORK_HOME)/selftest/broken.sdc; then \
+		echo "check-flow-selftest: FAIL, the broken inputs were not caught"; exit 1; \
+	fi
+	@for expected in "overlap" "has no net" "matches nothing" "unconstrained endpoints"; do \
+		grep -q "FAIL.*$$expected" $(LOGS)/selftest_check_flow.log || \
+			{ echo "check-flow-selftest: FAIL, no failure for $$expected"; exit 1; }; \
+	done
+	@echo "check-flow-selftest: PASS, all four faults were caught"
+
+clean-flow:
+	rm -rf $(WORK_HOME)
+
+# CI: model tests, signoff's function checks, the flow through global
+# placement with its checks, and the early signoff run on the placed design.
+ci:
+	bash tests/run_ci.sh

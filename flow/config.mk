@@ -1,0 +1,65 @@
+FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT ?= $(abspath $(FLOW_CONFIG_DIR)/..)
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+READ_DESIGN_JSON = $(or $(PYTHON_EXE),python3) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON)
+
+# DESIGN
+export DESIGN_NAME = cimbalom_mud
+export DESIGN_NICKNAME = cimbalom_mud
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(WORK_HOME)/platform/asap7
+export VERILOG_FILES := $(addprefix $(PROJECT_ROOT)/,$(shell $(READ_DESIGN_JSON) files))
+export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(shell $(READ_DESIGN_JSON) inc))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FLOW_CONFIG_DIR)/cimbalom_mud.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+SRAMS = fakeram_256x128 fakeram7_256x256 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# SYNTHESIS
+# Synthesis and placement repair see the slow corner only, until the tree.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 941
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_SCRIPT = $(FLOW_CONFIG_DIR)/synth.tcl
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R ENA CLK GCLK SE
+export CLOCK_GATE_MIN_BITS = 8
+export TEST_ENABLE_PORT = scan_en
+
+# FLOORPLAN
+export CORE_TARGET_UTILIZATION = 52
+export DIE_ASPECT = 1.2
+export CORE_MARGIN_UM = 2.16
+export MACRO_PIN_LAYER = M4
+export MACRO_HALO_UM = 2.16
+export MACRO_ROWS_HALO_X = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO_UM)
+export PRE_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/core_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_CONFIG_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_CONFIG_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/macros.tcl
+export PDN_TCL = $(FLOW_CONFIG_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_CONFIG_DIR)/pdn_straps.tcl
+# place_pins wants a vertical layer for the north and south edges, but
+# pins.tcl places every pin there on M4 itself, so M5 stays unused.
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/connect_supplies.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/place_repair.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/pins.tcl
+export TNS_END_PERCENT = 100
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

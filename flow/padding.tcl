@@ -1,0 +1,2 @@
+source $::env(PRODUCT_RULES_TCL)
+product_placement_padding

@@ -1,0 +1,43 @@
+# POWER GRID
+
+# Sizing at the 2% limit (12.6 mV per rail at SS) over a 256x256 macro, which
+# draws 7 mW on 2,790 um2 (4 uA/um2, the densest load in the block):
+#   M7  groups of eight 0.032 um wires (four per net) every 6.4 um, fed from the
+#       chip's M8 every 20 um of height: about 4 mV at the midpoint;
+#   M6  groups of four wires (two per net) every 6.4 um carry each M5 strap to
+#       the M7 groups: under 1 mV;
+#   M5  0.216 um straps every 10.8 um, tied to M6 every 6.4 um: under 0.5 mV;
+#   M1 and M2 rails between M5 straps add about 0.2 mV at 2 uA/um2 of cells.
+# That leaves half the limit for the vias and for cell power above the estimate.
+# M6 and M7 straps are minimum-width wires on free tracks, because a wider
+# strap does not fit between two reserved tracks. pdngen can neither place them
+# on tracks next to an obstruction nor via them, so flow/pdn_straps.tcl draws
+# them after pdngen.
+
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.216 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# MACRO GRIDS
+# Each SRAM's M4 supply pins reach the M5 straps that cross it.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $sram_masters} {
+    lappend sram_masters [$master getName]
+  }
+}
+set halo $::env(MACRO_HALO_UM)
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+  -halo [list $halo $halo $halo $halo]
+add_pdn_connect -grid sram -layers {M4 M5}

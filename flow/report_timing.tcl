@@ -1,0 +1,25 @@
+# PLACED TIMING IN A SIGN-OFF MODE
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set mode $::env(REPORT_MODE)
+set ::SIGNOFF_MODE $mode
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CHECK_DB)
+read_sdc $::env(FLOW_SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set report $::env(REPORTS_DIR)/$::env(REPORT_NAME)_$mode.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+set channel [open $report a]
+puts $channel "violating endpoints [sta::endpoint_violation_count max]"
+close $channel
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 1 >> $report
+report_checks -path_delay max -group_path_count 8 -endpoint_path_count 1 -sort_by_slack \
+  -fields {fanout cap slew} -digits 1 >> $report
+utl::info FLW 981 "Timing in $mode: [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps worst setup slack, report $report."
