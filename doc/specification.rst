@@ -315,7 +315,7 @@ ports by sixteen RBs by six words. Word ``w`` (subcarriers ``2w`` and
    bank    = (w + r) mod 6
    address = 128 * buffer + 16 * e + r
 
-The buffer alternates with every filtered block, starting at 0. The lanes of
+The buffer alternates with every block that has an estimated port, starting at 0. The lanes of
 a group write different banks in the same cycle, because ``r`` differs. Lane
 writes have priority; an egress read that meets a write on its bank retries in
 the next cycle.
@@ -372,8 +372,9 @@ Some cases meet more than one rule:
   header's range;
 * a BLOCK with ``nrb`` of 0 or above 16 is a field error.
 
-The pilot half and the estimate buffer alternate with every accepted block,
-including a block with no estimated port. The coefficient memory keeps its
+The pilot half alternates with every accepted block, including a block with
+no estimated port; the estimate buffer alternates with every block that has an
+estimated port. The coefficient memory keeps its
 contents through a core reset; only the sets' validity is cleared.
 
 CONFIG takes effect for every BLOCK that follows it. Each BLOCK takes a copy
@@ -623,7 +624,8 @@ Throughput
    * - step
      - core cycles
    * - block input at the full FFT rate (432 words with guards)
-     - about 940
+     - about 940 on the stream; about 1,290 through the despreader, whose
+       detector takes two antennas a cycle
    * - block filtering, 8 ports, 16 RBs, 2 lanes (8 ports x 8 groups x 24)
      - 1,536
    * - first and last block of an allocation, one extra edge group per port
@@ -632,7 +634,9 @@ Throughput
      - about 27,900
 
 The filter is the bottleneck, so ``s_axis_tready`` falls for part of every
-block. The budget is 30,000 cycles, so a block change and lost arbitration may
+block. The despreader's 1,290 cycles hide behind the previous block's filtering
+except for the first block of an allocation. The testbench's workload run
+measures 28,911 cycles for the carrier. The budget is 30,000 cycles, so a block change and lost arbitration may
 cost at most about 100 cycles per block.
 
 Power

@@ -17,3 +17,23 @@ views and are estimates.
      - overflow
      - DRC
      - cell area (um^2)
+   * - ``place-0``
+     - ``3dff5f5``
+     - detailed placement
+     - -296.5
+     - -10.2
+     - +31 (ideal clocks)
+     - not run
+     - not run
+     - 18,772
+   * - ``place-1``
+     - ``c03d958``
+     - detailed placement
+     - -0.1
+     - -0.0001
+     - +31 (ideal clocks)
+     - not run
+     - not run
+     - 17,870 at floorplan
+
+The record of both runs is in place-1.rst.
