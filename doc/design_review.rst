@@ -63,7 +63,7 @@ First review
        flops (m_axis_tvalid among them) keep random values.
      - high
      - Each root gate's enable is the unit's busy signal or its reset.
-     - Bench run ``reset_both`` (start with scan_en high, then both resets at minimum length). The four-state simulation is still open.
+     - Bench run ``reset_both`` (start with scan_en high, then both resets at minimum length) and the four-state reset check, which found ``m_axis_tlast`` unknown after reset until the egress reset it.
    * - DR-07
      - An FFT reset at word 200 of a 433-word BLOCK leaves the parser waiting
        for 233 more words and swallows the next packet; after a core reset a

@@ -219,6 +219,9 @@ module egress
           entry_data[entry] <= entry_data[entry+1];
           entry_last[entry] <= entry_last[entry+1];
         end
+        if (reset) begin
+          entry_last[entry] <= 1'b0;
+        end
       end
     end else begin : g_top
       always_ff @(posedge clk) begin
@@ -226,13 +229,16 @@ module egress
           entry_data[entry] <= push_data;
           entry_last[entry] <= push_last;
         end
+        if (reset) begin
+          entry_last[entry] <= 1'b0;
+        end
       end
     end
   end
 
   assign m_axis_tvalid = entry_valid[0];
   assign m_axis_tdata  = entry_data[0];
-  assign m_axis_tlast  = entry_last[0];
+  assign m_axis_tlast  = entry_last[0];  // reset so that no control output is unknown
 
   // UNIT STATE
 

@@ -35,7 +35,7 @@ module cimbalom_tb;
   localparam int  WATCHDOG_CYCLES    = 20000;
   localparam int  LIMIT_CYCLES       = 600000;
   localparam int  DRAIN_CYCLES       = 1000;
-  localparam int  CARRIER_BOUND      = 60000;
+  localparam int  CARRIER_BOUND      = 30000;
   localparam int  MAX_ERRORS         = 8;
 
   // DESIGN
@@ -634,7 +634,8 @@ module cimbalom_tb;
       carrier_running = 0;
       $display("FIGURE carrier_cycles %0d", core_cycle - carrier_start);
       if (core_cycle - carrier_start > CARRIER_BOUND) begin
-        fail($sformatf("carrier took %0d core_clk cycles, over twice the budget", core_cycle - carrier_start));
+        fail($sformatf("carrier took %0d core_clk cycles, over the budget of %0d", core_cycle - carrier_start,
+                       CARRIER_BOUND));
       end
     end
   endtask

@@ -7,6 +7,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import Cimbalom, channel, coefficients, stream  # noqa: E402
+from model.cimbalom import mag as channel_mag  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 GENERATOR = "tests/gen_cases.py"
@@ -232,6 +233,14 @@ class Case:
         print(f"{self.name}: {words} input words, {len(self.expected)} output words")
 
 
+def probe(packets):
+    """The model's result for the last of some packets, fed to a fresh model."""
+    model = Cimbalom()
+    for packet in packets:
+        model.feed(packet)
+    return model.blocks[-1]
+
+
 # WORKLOAD
 
 def workload():
@@ -384,6 +393,55 @@ def detection():
     words = stream.re_words(parts)
     result = case.send_block(stream.block_packet(6, 0, 0, 16, 0, 0, words, words))
     check(result.detected == 0 and len(result.ports) == 6, "full_scale: unexpected detection")
+
+    # Noise floor on its edge: a leak term one step higher drops the candidate,
+    # so a floor off by one, or a wrong leak term, changes the header
+    case.label("floor_edge")
+    serving = mask(*(port for port in range(12) if port != 7))
+    view = scene(first, count, ports_at((0, 1, 2, 3, 4, 5, 8, 9, 10, 11))
+                 + ports_at((7,), power=2 * NOISE), seed=23)
+    packet = block(view, 15, 0, 116, 16)
+    setup = [coef(), config(first, count, serving, cdm_groups=3, noise_min=1)]
+    base = probe(setup + [packet])
+    M = 32
+    threshold = min(255, 16 * base.energy[7] // (base.noise * M) - 1)
+    check(threshold > 16, "floor_edge: candidate too weak")
+
+    def floor_detects(leak):
+        settings = config(first, count, serving, cdm_groups=3, noise_min=1, threshold=threshold, leak=leak)
+        return probe([coef(), settings, packet]).detected == mask(7)
+
+    leak = 0
+    for step in (1 << bit for bit in reversed(range(16))):
+        if leak + step < 1 << 16 and floor_detects(leak + step):
+            leak += step
+    check(leak < (1 << 16) - 1 and floor_detects(leak), "floor_edge: no leak on the edge")
+    slack = 16 * base.energy[7] - threshold * base.noise * M - ((leak * base.energy[6]) >> 12)
+    check(0 < slack <= threshold * M, f"floor_edge: slack {slack}")
+    for index, value in enumerate((leak, leak + 1)):
+        case.send(config(first, count, serving, cdm_groups=3, noise_min=1, threshold=threshold,
+                         leak=value))
+        result = case.send_block(block(view, 15, 1 + index, 116, 16))
+        check(result.detected == (mask(7) if index == 0 else 0), "floor_edge: not on the edge")
+
+    # Delay-spread sets on their edge: noise_min one step apart on either side,
+    # so a correlation off by a few units changes a set
+    case.label("ds_edge")
+    view = scene(first, count, ports_at((0, 2, 4), spread=0.8), seed=24)
+    packet = block(view, 16, 0, 120, 8)
+    base = probe([coef(), config(first, count, mask(0, 2, 4), cdm_groups=3), packet])
+    M = 16
+    limit = max(DS_THRESHOLDS)
+    for index, port in enumerate((0, 2, 4)):
+        num = 2 * channel_mag(*base.correlation[port])
+        room = limit * base.weighted_energy[port] - 256 * num
+        check(room > 0, f"ds_edge: port {port} has no edge")
+        edge = -(-room // (limit * 2 * (M - 1))) - 1
+        sets = []
+        for step in (0, 1):
+            case.send(config(first, count, mask(0, 2, 4), cdm_groups=3, noise_min=edge + step))
+            sets.append(case.send_block(block(view, 16, 2 * index + step, 120, 8)).sets[index])
+        check(sets[0] == sets[1] + 1, f"ds_edge: port {port} sets {sets}")
     return case
 
 

@@ -35,6 +35,9 @@ signoff_step() {
 # MODEL
 step model python3 -m pytest -q tests/model
 
+# FOUR-STATE RESET CHECK AND ITS SELF-TEST
+step four_state bash tests/four_state/run.sh
+
 # FUNCTION
 step signoff_function signoff_step "$OUT/signoff_function" --only lock,design,bench,coverage,mutants
 
