@@ -36,4 +36,14 @@ views and are estimates.
      - not run
      - 17,870 at floorplan
 
-The record of both runs is in place-1.rst.
+   * - ``place-2``
+     - ``520a612``
+     - detailed placement
+     - +0.2 (shift: -24.9)
+     - 0 (shift: -0.025)
+     - +31 (ideal clocks)
+     - not run
+     - not run
+     - 17,861 at floorplan
+
+The records are place-1.rst (place-0 to place-2) and mutants-1.rst.

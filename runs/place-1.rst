@@ -1,5 +1,5 @@
-Placement runs place-0 and place-1
-==================================
+Placement runs place-0 to place-2
+=================================
 
 Both runs take the full design (two lanes, eleven SRAMs) from synthesis
 through detailed placement with ``make place`` on eight threads, and judge
@@ -68,3 +68,23 @@ clock gates with their test pins on ``scan_en``.
 
 Not checked here: clock tree, hold with propagated clocks, routing, the fast
 corner and the ``shift`` mode, which the whole sign-off run covers later.
+
+place-2
+-------
+
+The same flow on the RTL of ``520a612`` (the delay-spread unit in its plainer
+forms, the egress's reset tlast flags) met in ``func``::
+
+    [INFO FLW-0981] Timing in func: 0.2 ps worst setup slack
+    u_delay_spread/correlation_re[37]  878.9  878.7  0.2 (MET)
+
+The ``shift`` mode, reported for the first time here, misses on one path::
+
+    s_axis_tready (output)   131.0  155.9  -24.9 (VIOLATED)
+    Startpoint: fft_rst_n (input port clocked by clk_fft)
+
+In ``shift`` the reset synchronizers are bypassed, so ``fft_rst_n`` reaches
+``s_axis_tready`` through the bypass mux and the gate that drops ready at
+once on an FFT reset, inside the 131 ps that the 941 ps bound leaves beside
+the 810 ps output delay. This is open; the fix belongs with the scan work.
+Synthesis gave 135,643 cells and utilization at floorplan was 51.93%.
