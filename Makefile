@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK = $(ORFS) run RUN_LOG_NAME_STEM
 
-.PHONY: ci platform synth floorplan place ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -42,6 +42,19 @@ place: floorplan
 	$(ORFS) place
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_5_place_dp
 	$(MAKE) --no-print-directory report-timing CHECK_STAGE=3_5_place_dp REPORT_MODE=func
+
+cts: place
+	$(ORFS) cts
+	$(MAKE) --no-print-directory report-timing CHECK_STAGE=4_1_cts REPORT_MODE=func
+
+grt: cts
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 # CI runs through global placement and fails on any check.
 ci-flow: floorplan
@@ -69,15 +82,16 @@ report-timing:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(CHECK_STAGE)_$(REPORT_MODE) \
 		CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb REPORT_MODE=$(REPORT_MODE) REPORT_NAME=$(CHECK_STAGE)_timing
 
-# The check must reject a copy of the placed database with one macro flipped.
+# The check must reject a copy of the placed database with one macro flipped
+# and one chain cut.
 check-floorplan-selftest:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/flip_macro.tcl) RUN_LOG_NAME_STEM=selftest_flip \
 		CHECK_DB=$(RESULTS)/$(CHECK_STAGE).odb FLIPPED_DB=$(WORK_HOME)/selftest/flipped.odb
 	@if $(ORFS) run RUN_SCRIPT=$(abspath flow/check_floorplan.tcl) RUN_LOG_NAME_STEM=selftest_check \
 		CHECK_DB=$(WORK_HOME)/selftest/flipped.odb; then \
 		echo "check-floorplan-selftest: FAIL, the flipped macro was not caught"; exit 1; \
-	elif grep -q "FAIL orientation" $(LOGS)/selftest_check.log; then \
-		echo "check-floorplan-selftest: PASS, the flipped macro was caught"; \
+	elif grep -q "FAIL orientation" $(LOGS)/selftest_check.log && grep -q "FAIL chains" $(LOGS)/selftest_check.log; then \
+		echo "check-floorplan-selftest: PASS, the flipped macro and the cut chain were caught"; \
 	else \
 		echo "check-floorplan-selftest: FAIL, the check stopped for another reason"; exit 1; \
 	fi

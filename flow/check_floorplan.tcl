@@ -499,6 +499,154 @@ if {[llength $open_gates] > 0} {
   pass clock_gates "$gates clock gates with SE on $test_port"
 }
 
+# SCAN CHAINS
+# Each scan_in port is followed through SI and QN to its scan_out port. A chain
+# keeps one clock domain, lengths within a domain differ by at most two flops,
+# every scan flop is on exactly one chain, and no chain ends on the first stage
+# of a synchronizer.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set inst [$candidate getInst]
+        set next [$inst findITerm CLK]
+        if {$next eq "NULL"} {
+          set next [$inst findITerm A]
+        }
+        break
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc chain_next {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads [$iterm getInst]
+    } elseif {[$iterm isInputSignal] && [[$iterm getInst] findITerm SI] eq "NULL"
+              && [llength [[$iterm getInst] getITerms]] <= 4 && [[$iterm getInst] findITerm Y] ne "NULL"} {
+      # buffers that repair put on a chain link
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend loads {*}[chain_next $output]
+      }
+    }
+  }
+  return $loads
+}
+
+proc chain_reaches_port {net port} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} {
+      return 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [$inst findITerm SI] eq "NULL" && [$inst findITerm Y] ne "NULL"
+        && [llength [$inst getITerms]] <= 4} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [chain_reaches_port $output $port]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set on_chain [dict create]
+set chain_faults {}
+set lengths [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  set output_port "scan_out\[$chain\]"
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$chain\] has no net"
+    continue
+  }
+  set net [$input getNet]
+  set length 0
+  set domains {}
+  set last ""
+  while {1} {
+    set loads [chain_next $net]
+    if {[llength $loads] == 0} {
+      break
+    }
+    if {[llength $loads] > 1} {
+      lappend chain_faults "chain $chain forks after [llength $loads] flops"
+      break
+    }
+    set flop [lindex $loads 0]
+    if {[dict exists $on_chain [$flop getName]]} {
+      lappend chain_faults "[$flop getName] is on chain [dict get $on_chain [$flop getName]] and $chain"
+      break
+    }
+    dict set on_chain [$flop getName] $chain
+    incr length
+    set domain [clock_port [$flop findITerm CLK]]
+    if {$domain ni $domains} {
+      lappend domains $domain
+    }
+    set last $flop
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      lappend chain_faults "[$flop getName] on chain $chain has no QN net"
+      break
+    }
+  }
+  if {$length == 0} {
+    lappend chain_faults "chain $chain has no flops"
+    continue
+  }
+  if {![chain_reaches_port $net $output_port]} {
+    lappend chain_faults "chain $chain does not end on $output_port"
+  }
+  if {[llength $domains] != 1} {
+    lappend chain_faults "chain $chain has clocks $domains"
+  }
+  if {[string match "*sync*" [$last getName]] && [string first {stages\[0\]} [$last getName]] >= 0} {
+    lappend chain_faults "chain $chain ends on synchronizer stage [$last getName]"
+  }
+  dict lappend lengths [lindex $domains 0] $length
+}
+if {[dict size $on_chain] != $scan_flops} {
+  lappend chain_faults "[dict size $on_chain] flops on chains of $scan_flops scan flops"
+}
+dict for {domain values} $lengths {
+  set values [lsort -integer $values]
+  if {[lindex $values end] - [lindex $values 0] > 2} {
+    lappend chain_faults "chains on $domain range from [lindex $values 0] to [lindex $values end] flops"
+  }
+}
+if {[llength $chain_faults] > 0} {
+  foreach fault [lrange $chain_faults 0 9] {
+    fail chains $fault
+  }
+} else {
+  set summary {}
+  dict for {domain values} $lengths {
+    lappend summary "[llength $values] on $domain ([lindex [lsort -integer $values] 0] to [lindex [lsort -integer $values] end] flops)"
+  }
+  pass chains "[dict size $on_chain] flops in [join $summary {, }]"
+}
+
 puts "check_floorplan: $passes passed, $failures failed"
 if {$failures > 0} {
   exit 1

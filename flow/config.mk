@@ -13,6 +13,7 @@ export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(shell $(READ_DESIG
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FLOW_CONFIG_DIR)/cimbalom_mud.sdc
 export FLOW_SDC_FILE = $(SDC_FILE)
+export CIMBALOM_SDC = $(SDC_FILE)
 
 SRAMS = fakeram_256x128 fakeram7_256x256 fakeram7_128x64
 export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
@@ -53,12 +54,32 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
-export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/place_repair.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/pins.tcl
 export TNS_END_PERCENT = 100
+
+# CORNERS
+# Placement, tree and routing repair see SS and FF. The SRAMs have one view,
+# read at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# CLOCK TREE
+# SLVT buffers keep the insertion delay inside its budget.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/route_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -40,6 +40,9 @@ def main():
     stock_max = stock_setting(stock_text, "MAX_ROUTING_LAYER")
     if LAYERS.index(args.max_layer) > LAYERS.index(stock_max):
         fail(f"{args.max_layer} is above the stock top routing layer {stock_max}")
+    stock_clock = stock_setting(stock_text, "MIN_CLK_ROUTING_LAYER")
+    if LAYERS.index(stock_clock) > LAYERS.index("M5"):
+        fail(f"the stock lowest clock layer {stock_clock} is above M5")
     if "set_placement_padding" in stock_text or "dbObstruction" in open(tracks).read():
         fail("the stock platform already pads or obstructs; review the rules before tightening it again")
 
@@ -67,6 +70,8 @@ def main():
         out.write(f"export MAX_ROUTING_LAYER = {args.max_layer}\n")
         out.write("export PRODUCT_RULES_TCL = $(PLATFORM_DIR)/product_rules.tcl\n")
         out.write("export CLOCK_TRUNK_LAYERS = M5-M7\n")
+        out.write("# Clock nets above the leaves route on the trunk layers\n")
+        out.write("export MIN_CLK_ROUTING_LAYER = M5\n")
 
     print(f"product_rules: tightened copy of {args.stock} in {args.out}")
 

@@ -1,4 +1,4 @@
-# PLACED TIMING IN A SIGN-OFF MODE
+# STAGE TIMING IN A SIGN-OFF MODE
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set mode $::env(REPORT_MODE)
@@ -6,9 +6,19 @@ set ::SIGNOFF_MODE $mode
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CHECK_DB)
+
+# From the clock tree on, clocks are propagated and port budgets follow the tree.
+set stage [file tail $::env(CHECK_DB)]
+if {[regexp {^[456]_} $stage]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[regexp {^[56]_} $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set report $::env(REPORTS_DIR)/$::env(REPORT_NAME)_$mode.rpt
 report_tns > $report

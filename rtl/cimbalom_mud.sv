@@ -29,19 +29,22 @@ module cimbalom_mud
 
   logic core_reset;
   logic fft_reset;
+  logic fft_reset_functional;
 
   reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n),
-    .test_mode (test_mode),
-    .reset     (core_reset)
+    .clk              (core_clk),
+    .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
+    .reset            (core_reset),
+    .reset_functional ()
   );
 
   reset_sync u_fft_reset_sync (
-    .clk       (fft_clk),
-    .rst_n     (fft_rst_n),
-    .test_mode (test_mode),
-    .reset     (fft_reset)
+    .clk              (fft_clk),
+    .rst_n            (fft_rst_n),
+    .test_mode        (test_mode),
+    .reset            (fft_reset),
+    .reset_functional (fft_reset_functional)
   );
 
   // INGRESS
@@ -53,19 +56,20 @@ module cimbalom_mud
   logic         fifo_sop;
 
   ingress_fifo u_ingress_fifo (
-    .fft_clk       (fft_clk),
-    .fft_reset     (fft_reset),
-    .core_clk      (core_clk),
-    .core_reset    (core_reset),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tready (s_axis_tready),
-    .read_valid    (fifo_valid),
-    .read_ready    (fifo_ready),
-    .read_data     (fifo_data),
-    .read_last     (fifo_last),
-    .read_sop      (fifo_sop)
+    .fft_clk              (fft_clk),
+    .fft_reset            (fft_reset),
+    .fft_reset_functional (fft_reset_functional),
+    .core_clk             (core_clk),
+    .core_reset           (core_reset),
+    .s_axis_tdata         (s_axis_tdata),
+    .s_axis_tvalid        (s_axis_tvalid),
+    .s_axis_tlast         (s_axis_tlast),
+    .s_axis_tready        (s_axis_tready),
+    .read_valid           (fifo_valid),
+    .read_ready           (fifo_ready),
+    .read_data            (fifo_data),
+    .read_last            (fifo_last),
+    .read_sop             (fifo_sop)
   );
 
   // PARSER

@@ -2,6 +2,7 @@
 module ingress_fifo (
   input  logic         fft_clk,
   input  logic         fft_reset,
+  input  logic         fft_reset_functional, // without the test bypass
   input  logic         core_clk,
   input  logic         core_reset,
 
@@ -74,7 +75,7 @@ module ingress_fifo (
   end
 
   // The pin's reset masks tready directly, so tready drops as the reset is asserted.
-  assign s_axis_tready = ready && !fft_reset;
+  assign s_axis_tready = ready && !fft_reset_functional;
 
   assign write = s_axis_tvalid && s_axis_tready;
 

@@ -76,3 +76,37 @@ input_ns = [0.0, 0.425]
 output_ns = [0.0, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0
+
+# CROSSINGS
+# Synthesis shares the top bit of each binary and Gray pointer, so bit 3 of
+# the Gray pointers goes by the binary register's name.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray", "u_ingress_fifo.read_binary[3]", "u_ingress_fifo.write_binary[3]"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop sync_bit in the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through reset_sync on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["fft_rst_n"]
+to = ["u_fft_reset_sync.stage_first", "u_fft_reset_sync.stage_second"]
+modes = ["func"]
+reason = "FFT reset pin, asserted asynchronously and released through reset_sync on clk_fft"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage_second", "u_fft_reset_sync.stage_second"]
+modes = ["func"]
+reason = "each side's reset state reaches the other clock through a two-flop sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.storage"]
+to = ["u_ingress_fifo.read_data", "u_ingress_fifo.read_last", "u_ingress_fifo.read_sop"]
+reason = "FIFO words, loaded into the read register only once the synchronized write pointer shows them written"
