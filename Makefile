@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK = $(ORFS) run RUN_LOG_NAME_STEM
 
-.PHONY: ci platform synth floorplan place cts grt route finish ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish feed-points views views-selftest scan-sim scan-sim-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -43,18 +43,49 @@ place: floorplan
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_5_place_dp
 	$(MAKE) --no-print-directory report-timing CHECK_STAGE=3_5_place_dp REPORT_MODE=func
 
-cts: place
+cts: platform
 	$(ORFS) cts
 	$(MAKE) --no-print-directory report-timing CHECK_STAGE=4_1_cts REPORT_MODE=func
 
-grt: cts
+grt: platform
 	$(ORFS) grt
 
-route: grt
+route: platform
 	$(ORFS) route
 
-finish: route
+finish: platform
 	$(ORFS) finish
+
+# One ORFS target without its dependencies, to restart from a saved stage
+# (for example orfs-do-cts or orfs-do-5_2_route)
+orfs-%: platform
+	$(ORFS) $*
+
+# Feed points of the static drop, committed as signoff/cimbalom_mud.sources.toml
+FEED_DB ?= $(RESULTS)/6_final.odb
+feed-points:
+	FEED_DB=$(FEED_DB) FEED_OUT=signoff/cimbalom_mud.sources.toml openroad -no_splash -exit -threads 1 flow/feed_points.tcl
+
+# HAND-OFF VIEWS
+VIEW_DIR ?= build/views
+views:
+	VIEW_DB=$(RESULTS)/6_final.odb VIEW_GDS=$(RESULTS)/6_final.gds PLATFORM_DIR=$(PLATFORM_COPY) \
+		VIEW_DIR=$(abspath $(VIEW_DIR)) bash flow/views.sh
+
+views-selftest:
+	VIEW_DB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_COPY) bash flow/views_selftest.sh $(VIEW_DIR)
+
+# SCAN SHIFT SIMULATION ON THE FINAL NETLIST
+scan-sim:
+	bash tests/scan/run.sh $(RESULTS)/6_final.v build/scan
+
+scan-sim-selftest:
+	bash tests/scan/selftest.sh $(RESULTS)/6_final.v build/scan-selftest
+
+# SIGN-OFF: every stage from the sources to GDS, the sign-off command and the
+# project's own checks
+signoff: finish
+	bash tests/run_signoff.sh
 
 # CI runs through global placement and fails on any check.
 ci-flow: floorplan

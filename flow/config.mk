@@ -71,9 +71,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # CLOCK TREE
 # SLVT buffers keep the insertion delay inside its budget.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# Tree buffers are kept off the macros.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -1,3 +1,95 @@
+# SRAM CLOCK BRANCHES
+# Each SRAM gets a buffer of its own, driven by the input net of the nearest
+# leaf buffer of the ungated tree, so its clock arrives with the registers'
+# leaf level or up to one buffer earlier. Where no leaf buffer is within
+# reach, the nearest buffer of the ungated tree at any level drives it.
+set block [ord::get_db_block]
+set core_clock [[$block findBTerm core_clk] getNet]
+set tree_nets [list $core_clock]
+set tree_drivers {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  set net [lindex $tree_nets $index]
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] ne "NULL" || [$master isBlock]} {
+      continue
+    }
+    if {[$master findMTerm Y] ne "NULL" && [llength [$inst getITerms]] <= 4} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && $output ni $tree_nets} {
+        lappend tree_nets $output
+      }
+    } elseif {[$master findMTerm CLK] ne "NULL"} {
+      set drives_registers 1
+    }
+  }
+  if {$net ne $core_clock} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend tree_drivers [list [$iterm getInst] $drives_registers]
+      }
+    }
+  }
+}
+set reach [expr {60 * [$block getDbUnitsPerMicron]}]
+if {[llength $tree_drivers] == 0} {
+  utl::error FLW 943 "No buffer of the ungated clock tree found."
+}
+
+set attached 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if {[$clock_pin getNet] ne "NULL"} {
+    continue
+  }
+  set pin_box [$clock_pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set best 1e18
+  set nearest_leaf ""
+  set best_leaf 1e18
+  foreach candidate $tree_drivers {
+    lassign $candidate driver leaf
+    set box [$driver getBBox]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $driver
+    }
+    if {$leaf && $distance < $best_leaf} {
+      set best_leaf $distance
+      set nearest_leaf $driver
+    }
+  }
+  if {$nearest_leaf ne "" && $best_leaf <= $reach} {
+    set nearest $nearest_leaf
+  }
+  set source [[$nearest findITerm A] getNet]
+  set name "sram_clkbuf_[string map {/ _ . _} [$inst getName]]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] $name]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $branch
+  $clock_pin connect $branch
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  incr attached
+  utl::info FLW 944 "[$inst getName] clocked from [$source getName] by $name."
+}
+utl::info FLW 946 "Attached $attached SRAM clock pins."
+global_connect
+detailed_placement
+
 # TIMING REPAIR AFTER THE TREE
 
 # Port budgets follow the built tree, so the constraints are read again with

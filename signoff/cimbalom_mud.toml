@@ -1,4 +1,4 @@
-include = "signoff/cimbalom_mud.limits.toml"
+include = ["signoff/cimbalom_mud.limits.toml", "signoff/cimbalom_mud.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -79,7 +79,8 @@ load_ff = 8.0
 
 # CROSSINGS
 # Synthesis shares the top bit of each binary and Gray pointer, so bit 3 of
-# the Gray pointers goes by the binary register's name.
+# the Gray pointers goes by the binary register's name, and each reset
+# synchronizer's second stage by its output's name (reset_functional).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray", "u_ingress_fifo.read_binary[3]", "u_ingress_fifo.write_binary[3]"]
@@ -88,20 +89,20 @@ reason = "Gray-coded FIFO pointers, each bit through a two-flop sync_bit in the 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.reset_functional"]
 modes = ["func"]
 reason = "core reset pin, asserted asynchronously and released through reset_sync on clk_core"
 
 [[crossing]]
 scheme = "reset"
 from = ["fft_rst_n"]
-to = ["u_fft_reset_sync.stage_first", "u_fft_reset_sync.stage_second"]
+to = ["u_fft_reset_sync.stage_first", "u_fft_reset_sync.reset_functional"]
 modes = ["func"]
 reason = "FFT reset pin, asserted asynchronously and released through reset_sync on clk_fft"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.stage_second", "u_fft_reset_sync.stage_second"]
+from = ["u_core_reset_sync.reset_functional", "u_fft_reset_sync.reset_functional"]
 modes = ["func"]
 reason = "each side's reset state reaches the other clock through a two-flop sync_bit"
 
