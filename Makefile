@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK = $(ORFS) run RUN_LOG_NAME_STEM
 
-.PHONY: ci platform synth floorplan place cts grt route finish feed-points views views-selftest scan-sim scan-sim-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco feed-points report-product-rules report-vt report-clocks report-selftest views views-selftest scan-sim scan-sim-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -56,6 +56,12 @@ route: platform
 finish: platform
 	$(ORFS) finish
 
+# Timing ECO on the routed database; 5_route.odb becomes its result.
+eco: platform
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
 # One ORFS target without its dependencies, to restart from a saved stage
 # (for example orfs-do-cts or orfs-do-5_2_route)
 orfs-%: platform
@@ -65,6 +71,22 @@ orfs-%: platform
 FEED_DB ?= $(RESULTS)/6_final.odb
 feed-points:
 	FEED_DB=$(FEED_DB) FEED_OUT=signoff/cimbalom_mud.sources.toml openroad -no_splash -exit -threads 1 flow/feed_points.tcl
+
+# PROJECT REPORTS ON THE ROUTED DATABASE
+REPORT_STAGE ?= 6_final
+REPORT_CORNER ?= slow
+report-product-rules:
+	REPORT_DB=$(RESULTS)/$(REPORT_STAGE).odb openroad -threads 2 -no_splash -exit flow/report_product_rules.tcl
+
+report-vt:
+	REPORT_DB=$(RESULTS)/$(REPORT_STAGE).odb openroad -threads 2 -no_splash -exit flow/report_vt.tcl
+
+report-clocks: platform
+	$(ORFS) CORNERS=$(REPORT_CORNER) run RUN_SCRIPT=$(abspath flow/report_clocks.tcl) \
+		RUN_LOG_NAME_STEM=clocks_$(REPORT_STAGE)_$(REPORT_CORNER) REPORT_DB=$(RESULTS)/$(REPORT_STAGE).odb
+
+report-selftest:
+	PLATFORM_DIR=$(PLATFORM_COPY) bash tests/physical/selftest.sh $(RESULTS)/$(REPORT_STAGE).odb build/reports-selftest
 
 # HAND-OFF VIEWS
 VIEW_DIR ?= build/views

@@ -90,6 +90,123 @@ utl::info FLW 946 "Attached $attached SRAM clock pins."
 global_connect
 detailed_placement
 
+# SRAM CLOCK OFFSET
+# Each SRAM clock is set 0 to 40 ps ahead of the mean clock arrival at the
+# registers that drive its inputs, at SS: a late branch moves one tree level
+# up, an early one gets delay buffers in front of its own buffer.
+set ::clock_tree_built 1
+source $::env(CIMBALOM_SDC)
+estimate_parasitics -placement
+
+proc driving_register_clocks {inst} {
+  set clocks {}
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+  set seen {}
+  for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        set clock_pin [$driver findITerm CLK]
+        if {$clock_pin ne "NULL" && [$driver findITerm GCLK] eq "NULL"} {
+          lappend clocks "[$driver getName]/CLK"
+        } else {
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $clocks]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach name $pins {
+    set total [expr {$total + [get_property [get_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set delay_cell [[ord::get_db] findMaster $::env(SRAM_CLOCK_DELAY_CELL)]
+set targets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clocks [driving_register_clocks $inst]
+    if {[llength $clocks] == 0} {
+      utl::error FLW 947 "No register drives [$inst getName]."
+    }
+    dict set targets [$inst getName] [mean_arrival $clocks]
+  }
+}
+for {set round 0} {$round < 10} {incr round} {
+  set changed 0
+  dict for {name target} $targets {
+    set inst [$block findInst $name]
+    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    set ahead [expr {$target - $arrival}]
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    set input [$buffer findITerm A]
+    if {$ahead < 0} {
+      # late: one level up the tree, where there is one
+      set upper ""
+      foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+          set upper [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+      if {$upper ne "" && $upper ne "NULL"} {
+        $input disconnect
+        $input connect $upper
+        incr changed
+      }
+    } elseif {$ahead > 40} {
+      # about 20 ps a delay cell at SS, at most eight a round
+      set count [expr {min(8, max(1, int(($ahead - 20) / 20)))}]
+      set location [$buffer getLocation]
+      for {set index 0} {$index < $count} {incr index} {
+        set delay [odb::dbInst_create $block $delay_cell "[$buffer getName]_delay${round}_$index"]
+        set delay_net [odb::dbNet_create $block "[$buffer getName]_delay${round}_${index}_net"]
+        $delay_net setSigType CLOCK
+        [$delay findITerm A] connect [$input getNet]
+        [$delay findITerm Y] connect $delay_net
+        $input disconnect
+        $input connect $delay_net
+        $delay setLocation {*}$location
+        $delay setPlacementStatus PLACED
+      }
+      incr changed
+    }
+    utl::info FLW 948 "Round $round: $name clock [format %.1f $ahead] ps ahead of its registers."
+  }
+  if {$changed == 0} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # TIMING REPAIR AFTER THE TREE
 
 # Port budgets follow the built tree, so the constraints are read again with

@@ -71,8 +71,12 @@ opt -purge
 if {[env_var_exists_and_non_empty LATCH_MAP_FILE]} {
   techmap -map $::env(LATCH_MAP_FILE)
 }
+# Only units without a root gate get synthesized gates. A gate nested under a
+# root gate puts its own buffer tree below the root gate's, and the tree
+# builder then balances the two levels with long delay chains.
+set gated_modules [lmap name $::env(CLOCK_GATE_MODULES) {string cat $name *}]
 clockgate -pos $gate_cell $gate_enable:$gate_clock:$gate_output \
-  -min_net_size $::env(CLOCK_GATE_MIN_BITS)
+  -min_net_size $::env(CLOCK_GATE_MIN_BITS) {*}$gated_modules
 connect_test_enable $top $test_enable $gate_cell $gate_test
 opt_clean
 

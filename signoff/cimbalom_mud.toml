@@ -111,3 +111,10 @@ scheme = "qualified"
 from = ["u_ingress_fifo.storage"]
 to = ["u_ingress_fifo.read_data", "u_ingress_fifo.read_last", "u_ingress_fifo.read_sop"]
 reason = "FIFO words, loaded into the read register only once the synchronized write pointer shows them written"
+
+# POWER
+# The drop is judged at full load: the workload's window from the first
+# block of the first occasion to the last estimate of the carrier.
+[power]
+from_ns = "load_begin_ns"
+to_ns = "load_end_ns"
