@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK = $(ORFS) run RUN_LOG_NAME_STEM
 
-.PHONY: ci platform synth floorplan place cts grt route finish eco feed-points report-product-rules report-vt report-clocks report-selftest views views-selftest scan-sim scan-sim-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco feed-points report-product-rules report-vt report-clocks report-selftest power-ratio power-selftest views views-selftest scan-sim scan-sim-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -87,6 +87,13 @@ report-clocks: platform
 
 report-selftest:
 	PLATFORM_DIR=$(PLATFORM_COPY) bash tests/physical/selftest.sh $(RESULTS)/$(REPORT_STAGE).odb build/reports-selftest
+
+# IDLE AGAINST FULL-LOAD POWER ON THE FINAL NETLIST
+power-ratio:
+	POWER_OUT=build/power bash tests/power/run.sh
+
+power-selftest:
+	POWER_OUT=build/power bash tests/power/selftest.sh
 
 # HAND-OFF VIEWS
 VIEW_DIR ?= build/views

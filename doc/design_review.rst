@@ -85,7 +85,7 @@ First review
      - high
      - Every gate's test pin on the test-enable net ``scan_en``; the flow
        leaves scan_en and test_mode free.
-     - Flow check of the placed design (no clock gate with a constant or open test pin). The scan shift simulation through every chain is open.
+     - Flow check of the placed design (no clock gate with a constant or open test pin); scan shift simulation through all 16 chains (``tests/scan``), which fails unless some chain passes a synthesized gate.
    * - DR-10
      - All twelve ports active at equal energy detect nothing (same fault as
        DR-03).
@@ -120,7 +120,7 @@ First review
      - high
      - Offset at most 40 ps at SS, one hold cell budgeted per SRAM input, no
        repair chains.
-     - Open: needs the clock tree.
+     - ``flow/cts_post.tcl`` sets each SRAM branch 0 to 40 ps ahead of its registers at SS (run cts-2: all eleven converge); FF hold at the SRAM inputs is in the sign-off run.
    * - DR-15
      - Estimate columns of 33.0 um hold a 33.25 um macro, so neighbours
        overlap by 0.25 um.
@@ -132,14 +132,15 @@ First review
      - Port to egress flops through four LVT trunk stages, two gates and two
        buffer levels comes to 355 to 395 ps, over 350 ps.
      - medium
-     - SLVT trunk buffers and root gates, synthesized gates at the leaves.
-     - Open: needs the clock tree.
+     - SLVT trunk buffers and root gates, synthesized gates at the leaves
+       (changed in the third review below).
+     - Open: ``flow/report_clocks.tcl`` measured 712 ps in run cts-1 and about 500 ps in cts-2, both over 350 ps.
    * - DR-17
      - The 2% drop limit was held to need splitting with the chip grid.
      - medium
      - No change: the limit is the block's own drop from the chip grid's
        feed points, and the integration notes state the chip's share.
-     - Open: the integration notes are not written yet.
+     - Integration notes, Power.
 
 Second review
 -------------
@@ -190,3 +191,62 @@ specification.
      - Both despread stages halve, rounding toward minus infinity, so no
        legal input wraps.
      - Bench run ``detection`` (full-scale equal-symbol block); model test.
+
+Third review
+------------
+
+The first clock tree (run cts-1) changed two parts of the clock plan: leaf
+gates are synthesized only in the units without a root gate, and the SRAM
+clock pins get branches of their own after the tree (specification, Clocks).
+A reviewer who had no part in the plan or the change checked it against the
+requirements and the plan. Each finding and what became of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-22
+     - An SRAM branch tapped from the nearest ungated leaf buffer: the
+       ungated registers sit at the west edge, so the estimate macros at the
+       east are 150 to 215 um away and would be 59 to 124 ps late, with a
+       clock slew over the SRAM's 227 ps limit and about 13,000 hold cells.
+     - high
+     - The branch is chosen by timing: it moves up the tree when late and
+       takes delay cells when more than 40 ps early (``flow/cts_post.tcl``).
+     - Run cts-2 (every SRAM 0 to 40 ps ahead); clock slew and SRAM hold in the sign-off run.
+   * - DR-23
+     - With LVT or RVT buffers below the egress root gate the insertion delay
+       is 355 to 427 ps; it fits 350 ps only with SLVT buffers and no wire.
+     - medium
+     - The tree uses SLVT buffers only.
+     - Open: 350 ps not reached (``flow/report_clocks.tcl``).
+   * - DR-24
+     - The synthesized netlist has 157,611 cells, over the 150,000 bar unless
+       buffers and ties are left out of the count.
+     - medium
+     - The bar counts logic cells, buffers and ties aside (sign-off size
+       check); about 143,000 here.
+     - Sign-off ``size``.
+   * - DR-25
+     - Each enable multiplexer is a four-input cell and takes padding, about
+       500 um2 that the 52% sizing leaves out.
+     - low
+     - None: the core is sized from the synthesized area at floorplan, and
+       the padding is counted in the placed utilization.
+     - Flow check of the placed design (utilization).
+   * - DR-26
+     - Registers behind enable multiplexers clock every cycle inside an
+       active unit, which adds to the full-load current of the lane region.
+     - low
+     - None in the plan; the drop is analysed from the workload's activity.
+     - Sign-off ``ir``.
+   * - DR-27
+     - The test-pin rule was restated only for the root gates.
+     - low
+     - It holds for every gate, including the 14 kept leaf gates.
+     - Flow check of the placed design; scan shift simulation.

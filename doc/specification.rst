@@ -419,9 +419,20 @@ the detector with the delay-spread unit, each lane, the sequencer with the
 estimate writer, and the egress. The ingress read side, the parser and the
 configuration registers are ungated. A root gate's enable is the unit's
 registered busy signal or its reset, so every gated flop is clocked while the
-reset is held. Synthesis adds gates for register banks with enables, at the
-leaves. Every gate's test pin is on the test-enable net ``scan_en``, so all
-gates pass the clock in ``shift``.
+reset is held. Synthesis adds gates for register banks with enables only in
+the units without a root gate (the FIFO's storage words on ``clk_fft`` and the
+parser's configuration registers). Registers with an enable behind a root gate
+take a feedback multiplexer instead, because a leaf gate nested under a root
+gate needs a buffer tree of its own, and the tree builder then balances the
+two levels with delay chains (run cts-1 gave 712 ps of insertion and 585 ps of
+skew that way). Every gate's test pin is on the test-enable net ``scan_en``,
+so all gates pass the clock in ``shift``.
+
+The SRAM clock pins are kept out of the tree builder. After the tree, each
+SRAM gets a buffer of its own on the ungated tree, and its branch is moved up
+the tree or given delay cells until its clock arrives 0 to 40 ps ahead of the
+mean arrival at the registers that drive its inputs, at SS. The FF hold of the
+SRAM inputs (50 ps at every corner) is then left to hold repair.
 
 Resets
 ------
@@ -468,7 +479,20 @@ scan flops after floorplan and stitched by location after global placement.
 Reset synchronizers stay out of the chains. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1, every clock gate passes the clock and the reset
 synchronizers are bypassed. Both clocks are timed at 10 ns. ``scan_out`` is
-tied low in the RTL until the chains are stitched.
+tied low in the RTL and driven by the last flop of its chain once the chains
+are stitched.
+
+The flops of each domain are cut into equal-count stripes from west to east,
+one a chain, and each stripe is walked in a serpentine of 4.32 um bands from
+the north edge, where the scan pins sit. A synchronizer's first stage is
+always followed in its chain by its own second stage, so it feeds no other
+flop and never ends a chain. The chains hold 1,325 or 1,326 flops on
+``clk_core`` and 531 or 532 on ``clk_fft``.
+
+``s_axis_tready`` is masked by the FFT reset synchronizer's output without the
+test bypass (``reset_functional``). The stage is set asynchronously by the
+pin, so ``s_axis_tready`` still falls at once on an FFT reset in both modes,
+and in ``shift`` the port has no combinational path from ``fft_rst_n``.
 
 Floorplan
 ---------
