@@ -45,5 +45,81 @@ views and are estimates.
      - not run
      - not run
      - 17,861 at floorplan
+   * - ``place-3``
+     - ``f8d9ccb``
+     - detailed placement
+     - -0.3 (shift: +277.3)
+     - -0.0005
+     - ideal clocks
+     - not run
+     - not run
+     - 17,483 at synthesis
+   * - ``cts-1``
+     - ``f8d9ccb``
+     - clock tree, repair
+     - -8.75
+     - -0.015
+     - -148.9 (5,603 endpoints at FF)
+     - not run
+     - not run
+     - +2.3% hold buffers
+   * - ``grt-1``
+     - ``f8d9ccb``
+     - global route, repair skipped
+     - not repaired
+     - not repaired
+     - not repaired
+     - 0
+     - not run
+     -
+   * - ``route-1``
+     - ``f8d9ccb``
+     - detailed route, stopped (DRT-0255, then memory)
+     -
+     -
+     -
+     - 0
+     - not reached
+     -
+   * - ``place-4``
+     - ``f9a3426``
+     - detailed placement
+     - -26.9
+     - -1.2
+     - -10.1 (ideal clocks)
+     - not run
+     - not run
+     - 19,991 at synthesis
+   * - ``cts-2``
+     - ``f9a3426``
+     - clock tree, repair
+     - -14.4
+     - -0.03
+     - met (+10 margin, 9,270 hold buffers)
+     - not run
+     - not run
+     - +1.5% hold buffers
+   * - ``grt-2``
+     - ``f9a3426``
+     - global route, repair
+     - -27.1
+     - -0.46
+     - met (+10 margin, 591 more)
+     - 0
+     - not run
+     - 46,044 with macros
+   * - ``route-2``
+     - ``f9a3426``
+     - detailed route, stopped by hand at 47.7 GB
+     -
+     -
+     -
+     - 0
+     - 54,265 after iteration 1
+     -
 
-The records are place-1.rst (place-0 to place-2) and mutants-1.rst.
+The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
+cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2) and
+mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
+own mode (both test inputs free); grt-2 timing uses global-route
+estimates.

@@ -61,6 +61,22 @@ name = "test_mode"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0
 
+# The stitched chains make the scan ports real paths in func too, where the
+# SDC keeps the shift budgets (40% of each clock's period).
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.376]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8.0
+
 [[timing.port]]
 name = "s_axis_*"
 modes = ["shift"]
