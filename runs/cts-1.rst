@@ -70,8 +70,8 @@ north and south pins 0.288 um deep. For this run and cts-2 the pins of the
 saved databases were reshaped by a one-off script to the same shapes, and
 routing went on; a clean build places them so from the start.
 
-cts-2 (flow of the commit after ``f8d9ccb``)
---------------------------------------------
+cts-2 (flow of ``f9a3426``)
+-----------------------------
 
 Leaf gates are now synthesized only in the units without a root gate
 (the ingress FIFO's storage words and the parser's configuration), 14 in
@@ -89,5 +89,11 @@ registers that drive its inputs. All eleven converged in six rounds::
     [INFO FLW-0948] Round 5: u_pilot2/u_ram clock 2.9 ps ahead of its registers.
 
 Before repair the worst clock arrival at SS was 497 ps (against 742 in cts-1)
-and the setup skew 296 ps. Insertion is still over the 350 ps target, so the
-target stays open.
+and the setup skew 296 ps. After repair and global route
+(``flow/report_clocks.tcl``, placement parasitics) ``clk_core`` has 594.5 ps
+of insertion and 153.2 ps of skew at SS, and ``clk_fft`` 210.8 ps and
+12.2 ps. Setup was -14.4 ps after the tree and hold was met at FF with 9,270
+hold buffers, against 5,603 failing endpoints in cts-1. Insertion and skew of
+``clk_core`` stay over their targets after two attempts; the remaining depth
+is the root gates' subtrees and the delay cells that balance the ungated
+registers against them.
