@@ -23,6 +23,14 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 OPENROAD_CHECK = $(ORFS) run RUN_LOG_NAME_STEM
 
+# Detailed routing holds a quarter of the die's routing workers at a time.
+# With the C library's allocator their freed memory stayed with the process
+# and a route of this design grew past 47 GB in its second iteration; with
+# jemalloc it is returned after each batch and the peak stayed under it.
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ORFS_ROUTE = @test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install libjemalloc2 or set ROUTE_MALLOC"; exit 1; }; \
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS)
+
 .PHONY: ci platform synth floorplan place cts grt route finish eco feed-points report-product-rules report-vt report-clocks report-selftest power-ratio power-selftest views views-selftest scan-sim scan-sim-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
@@ -51,21 +59,21 @@ grt: platform
 	$(ORFS) grt
 
 route: platform
-	$(ORFS) route
+	$(ORFS_ROUTE) route
 
 finish: platform
-	$(ORFS) finish
+	$(ORFS_ROUTE) finish
 
 # Timing ECO on the routed database; 5_route.odb becomes its result.
 eco: platform
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
 
 # One ORFS target without its dependencies, to restart from a saved stage
 # (for example orfs-do-cts or orfs-do-5_2_route)
 orfs-%: platform
-	$(ORFS) $*
+	$(ORFS_ROUTE) $*
 
 # Feed points of the static drop, committed as signoff/cimbalom_mud.sources.toml
 FEED_DB ?= $(RESULTS)/6_final.odb
