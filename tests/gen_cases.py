@@ -730,6 +730,22 @@ def core_resets():
         word[3] = True
     case.cut_by_reset(coef(), 30, core=True, fft=False, delay=3, wait=False)
     reset_traffic(case, view, 26)
+
+    # During the detection of a block, while the next one arrives. Delays 44 to
+    # 57 after word 9 of the next block span the leak step of the first, so that
+    # the reset meets each leak digit of a candidate somewhere in the sweep.
+    for delay in range(44, 58):
+        case.label(f"core_leak_{delay}")
+        case.wait_outputs()
+        case.send(config(40, 48, mask(0, 1, 2), cdm_groups=2))
+        first = len(case.expected)
+        case.send_block(block(view, 27, delay - 44, 60, 2))
+        for word in case.expected[first:]:
+            word[3] = True
+        case.cut_by_reset(block(view, 28, delay - 44, 62, 2), 9, core=True, fft=False, delay=delay,
+                          wait=False)
+        result = reset_traffic(case, view, 29, nrb=2, coefficients_too=False)
+        check(result.flags["length_error"] == 1, "core_leak: tail not flagged")
     return case
 
 
