@@ -61,14 +61,17 @@ grt: platform
 route: platform
 	$(ORFS_ROUTE) route
 
-finish: platform
+finish: eco
 	$(ORFS_ROUTE) finish
 
-# Timing ECO on the routed database; 5_route.odb becomes its result.
-eco: platform
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
-	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+# Timing ECO on the routed and filled database; 5_route.odb becomes its
+# result. It runs again whenever detailed routing or fill is newer.
+eco: route
+	@if [ ! -f $(RESULTS)/5_4_eco.odb ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_4_eco.odb ]; then \
+		LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc; \
+	fi
 
 # One ORFS target without its dependencies, to restart from a saved stage
 # (for example orfs-do-cts or orfs-do-5_2_route)
