@@ -31,7 +31,7 @@ ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ORFS_ROUTE = @test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install libjemalloc2 or set ROUTE_MALLOC"; exit 1; }; \
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS)
 
-.PHONY: ci platform synth floorplan place cts grt route finish eco feed-points report-product-rules report-vt report-clocks report-selftest power-ratio power-selftest views views-selftest scan-sim scan-sim-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco feed-points report-product-rules report-vt report-clocks report-selftest power-ratio power-selftest views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -114,6 +114,13 @@ views:
 
 views-selftest:
 	VIEW_DB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_COPY) bash flow/views_selftest.sh $(VIEW_DIR)
+
+# PROOFS THAT FOUR MUTATION SURVIVORS ARE UNOBSERVABLE
+mutant-proofs:
+	bash tests/mutants/run.sh build/mutants-proofs
+
+mutant-proofs-selftest:
+	bash tests/mutants/selftest.sh build/mutants-proofs/selftest
 
 # SCAN SHIFT SIMULATION ON THE FINAL NETLIST
 scan-sim:

@@ -62,5 +62,13 @@ Survivors, with the reason each looks unobservable (not proved):
   which estimate buffer a block uses, and the lanes and the egress stay in
   step.
 
+A later core-reset sweep over the detector's leak step (``core_leak`` in the
+``reset_core`` case) did not catch the first survivor either. Four of the
+five are now proved unobservable at the block's outputs with SymbiYosys
+(``make mutant-proofs``, tests/mutants/README.rst), under the assumptions and
+facts read from the RTL that the README lists. The despreader's proof needs
+resets of at least 8 cycles, against the specified 35. The leak-step survivor
+is argued, not proved. The mutation figures are unchanged.
+
 Coverage in the same run: 99.3% of lines (1,457 of 1,467) and 98.8% of
 branches (600 of 607).
