@@ -117,9 +117,46 @@ views and are estimates.
      - 0
      - 54,265 after iteration 1
      -
+   * - ``route-3``
+     - ``f9a3426``
+     - detailed route with jemalloc, lost when the machine was shut down
+     -
+     -
+     -
+     - 0
+     - 54,265 after iteration 1
+     -
+   * - ``place-5``
+     - ``f9a3426``
+     - detailed placement (rebuild at ``75ba0dc``)
+     - -0.6
+     - -0.0006
+     - -10.1 (ideal clocks)
+     - not run
+     - not run
+     - 44,609 with macros
+   * - ``cts-3``
+     - ``f9a3426``
+     - clock tree, repair
+     - -39.7
+     - -5.5
+     - met (+10 margin, 9,157 hold buffers)
+     - not run
+     - not run
+     - 45,242 with macros
+   * - ``grt-3``
+     - ``f9a3426``
+     - global route, repair
+     - -17.1
+     - -0.105
+     - met (+10 margin, 755 more)
+     - 0
+     - not run
+     - 46,043 with macros
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
-cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2) and
-mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
+cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,
+route-3), cts-3.rst (place-5, cts-3, grt-3 and the tree trials),
+route-4.rst and mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
 own mode (both test inputs free); grt-2 timing uses global-route
 estimates.

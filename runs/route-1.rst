@@ -1,9 +1,9 @@
-Routing runs route-1 and route-2
-================================
+Routing runs route-1 to route-3
+===============================
 
-Both placements routed globally without overflow. Neither detailed route
-finished on this machine (47 GB of memory), so there is no routed database,
-GDS or whole sign-off run of a layout yet.
+Both placements routed globally without overflow. None of these detailed
+routes finished (the machine has 47 GB of memory), so none left a routed
+database. route-4 (runs/route-4.rst) is the first that did.
 
 Global routing
 --------------
@@ -62,6 +62,20 @@ attempts are fewer threads (the first iteration's workers hold most of the
 memory), a route split by ``-droute_end_iter`` into saved steps, and a look at
 where the first iteration's violations sit before spending another hour on
 it.
+
+route-3 (placement of cts-2, 8 threads) ran with jemalloc in place of the C
+library's allocator (``LD_PRELOAD``, now the ``ROUTE_MALLOC`` setting of the
+Makefile for every stage that routes). The router keeps about a quarter of
+the die's workers in memory at a time, and with the C library's allocator
+their memory was not given back between batches. With jemalloc it was::
+
+    [INFO DRT-0199]   Number of violations = 54265.
+
+The first iteration took 30 minutes and peaked at 46.3 GB, near the end of
+the iteration; the later iterations stayed near 5 GB. Only one detailed
+route can run on this machine at a time, and nothing large beside it. The
+run was in its later iterations when the machine was shut down, and its
+results were lost with it.
 
 Stage times of cts-2 and grt-2 (6 to 8 threads)
 -----------------------------------------------
