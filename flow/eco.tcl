@@ -1,13 +1,13 @@
 # TIMING ECO ON THE ROUTED DATABASE
 
-# The routed database is extracted at both corners, the remaining setup and
-# hold misses are repaired, and only the nets that repair touched are routed
-# again. The result replaces 5_route.odb; 5_3_fillcell.odb keeps the state
-# before the ECO.
+# The routed database is extracted at both corners and the remaining setup
+# and hold misses are repaired by threshold-voltage swaps. The result
+# replaces 5_route.odb; 5_3_fillcell.odb keeps the state before the ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
 source $::env(CIMBALOM_SDC)
+set block [ord::get_db_block]
 
 # PARASITICS
 define_process_corner -ext_model_index 0 X
@@ -17,29 +17,144 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-report_worst_slack -max
-report_worst_slack -min
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+utl::info FLW 960 "Before the ECO: setup [format %.1f [sta::time_sta_ui $setup_before]] ps, hold [format %.1f [sta::time_sta_ui $hold_before]] ps."
 
-# REPAIR
-remove_fillers
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+# The nothing-to-do case leaves the routing as it is.
+if {$setup_before >= 0 && $hold_before >= 0} {
+  utl::info FLW 961 "No setup or hold miss; the routed database is kept."
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  exit
+}
 
-source $::env(PRODUCT_RULES_TCL)
-product_placement_padding
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-global_connect
+# THRESHOLD-VOLTAGE SWAPS
+# Repair that moves or adds cells cannot estimate the parasitics of a routed
+# net here (RSZ-0074, and a crash without incremental global routing), so the
+# ECO only swaps cells between the LVT, RVT and SLVT flavours. They share
+# footprint and pins, so the routing stays as it is.
+set flavours {R L SL}
+proc flavour_of {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master_name -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
 
-# ROUTING OF THE TOUCHED NETS
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return [expr {[flavour_of [$master getName]] ne ""}]
+}
+
+proc swap_flavour {inst flavour} {
+  lassign [flavour_of [[$inst getMaster] getName]] base
+  set master [[ord::get_db] findMaster ${base}$flavour]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+proc path_insts {path} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst ni $insts && [swappable $inst]} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+
+# The cells of every failing path, read before any swap: a swap rebuilds the
+# timing graph under the paths that find_timing_paths returned.
+proc failing_paths {delay margin} {
+  set paths {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    lappend paths [path_insts $path]
+  }
+  return $paths
+}
+
+proc worst_setup_through {inst} {
+  set worst 1e6
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
+      if {$slack ne "" && $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# Setup: every cell of a failing path goes to SLVT. Slacks and margins are
+# in ps.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set changed 0
+  foreach insts [failing_paths max $setup_margin] {
+    foreach inst $insts {
+      if {[lindex [flavour_of [[$inst getMaster] getName]] 1] ne "SL" && [swap_flavour $inst SL]} {
+        incr changed
+      }
+    }
+  }
+  incr setup_swaps $changed
+  utl::info FLW 963 "Setup round $round: $changed cells to SLVT, worst setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps."
+  if {$changed == 0} {
+    break
+  }
+}
+
+# Hold: cells of a failing path go one flavour slower, nearest the endpoint
+# first, where at least 20 ps of setup slack through them remains.
+set setup_guard 20.0
+set hold_swaps 0
+for {set round 1} {$round <= 8} {incr round} {
+  set changed 0
+  foreach insts [failing_paths min $hold_margin] {
+    foreach inst [lreverse $insts] {
+      set flavour [lindex [flavour_of [[$inst getMaster] getName]] 1]
+      set slower [lindex $flavours [expr {[lsearch $flavours $flavour] - 1}]]
+      if {$flavour eq "R" || ![swap_flavour $inst $slower]} {
+        continue
+      }
+      if {[worst_setup_through $inst] < $setup_guard} {
+        swap_flavour $inst $flavour
+        continue
+      }
+      incr changed
+      break
+    }
+  }
+  incr hold_swaps $changed
+  utl::info FLW 964 "Hold round $round: $changed cells one flavour slower, worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps."
+  if {$changed == 0} {
+    break
+  }
+}
+utl::info FLW 965 "After the ECO: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, $setup_swaps setup and $hold_swaps hold swaps."
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
