@@ -388,17 +388,19 @@ def break_netlist(arguments):
         text = reconnect(text, victim, pin, "1'b0")
         print(f"chain {chain}: {pin} of {victim} (flop {len(flops) // 2} of {len(flops)}) tied to 1'b0")
     if arguments.bypass_gates:
+        # The gate's output net is driven from its clock input instead, so
+        # the bypass holds with the clock tree's buffers below the gate.
         _, synthesized = synthesized_gates(netlist)
-        bypass = {}
-        for gate in synthesized:
+        assigns = []
+        for index, gate in enumerate(synthesized):
             connections = netlist.instances[gate][1]
-            bypass[net_name(connections["GCLK"])] = connections["CLK"].strip()
-
-        def swap(match):
-            net = net_name(match.group(1))
-            return f".CLK({bypass[net]} )" if net in bypass else match.group(0)
-
-        text = re.sub(r"\.CLK\(((?:\\\S+\s+|[^()\\])*)\)", swap, text)
+            gated = connections["GCLK"].strip()
+            clock = connections["CLK"].strip()
+            spare = f"bypass_gclk_{index}"
+            text = reconnect(text, gate, "GCLK", spare)
+            assigns.append(f"  wire {spare};\n  assign {gated} = {clock} ;\n")
+        end = text.rfind("endmodule")
+        text = text[:end] + "".join(assigns) + text[end:]
         print(f"{len(synthesized)} synthesized clock gates bypassed")
     with open(arguments.out, "w") as out:
         out.write(text)
