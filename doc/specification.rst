@@ -670,3 +670,13 @@ Idle standard-cell power, with both clocks running between DMRS occasions,
 must be at most 15% of full load. The root clock gates stop every gated unit
 while it is idle; the ingress, parser and configuration registers and the
 clock trees stay active.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``aa9ca7e``, the RTL of every run from
+``place-4`` on. Coverage there is 99.3% of lines and 98.8% of branches. The
+open items of the routed run ``route-4`` are physical (clock tree, SRAM hold,
+slew), except the register comparison of the RTL with the final netlist,
+whose cause is not yet found and which may call for a change. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, named in its commit message.

@@ -153,6 +153,15 @@ views and are estimates.
      - 0
      - not run
      - 46,043 with macros
+   * - ``route-4``
+     - ``f9a3426``, ECO ``7f3b186``
+     - detailed route, ECO, fill, GDS, whole ``signoff``
+     - +0.2 (extracted; -12.1 before the ECO)
+     - 0
+     - -10.7 at FF on SRAM write data (230 endpoints in ``signoff``)
+     - 0
+     - 0 after 6 router iterations
+     - 46,043 with macros at global route
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,

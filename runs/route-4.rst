@@ -79,3 +79,64 @@ failing setup path goes to SLVT; for a failing hold path, the cell nearest the
 endpoint that keeps 20 ps of setup slack goes one flavour slower. A first
 version read the paths' cells while swapping and crashed the timer, since a
 swap rebuilds the graph under the paths; the cells are now read first.
+
+The ECO run of ``7f3b186``::
+
+    [INFO FLW-0963] Setup round 1: 98 cells to SLVT, worst setup 0.2 ps.
+    [INFO FLW-0964] Hold round 1: 21 cells one flavour slower, worst hold -10.7 ps.
+    [INFO FLW-0965] After the ECO: setup 0.2 ps, hold -10.7 ps, 98 setup and 21 hold swaps.
+
+The worst hold path runs from a register through its hold buffer and one
+inverter, both already RVT, to the SRAM, whose clock arrives 41 ps after the
+register's at FF::
+
+    285.6   clock network delay (propagated)
+    315.8 ^ u_despreader/write_word[5]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+    330.6 ^ u_despreader/hold34993/Y (BUFx2_ASAP7_75t_R)
+    339.5 v u_despreader/_11434_/Y (INVx3_ASAP7_75t_R)
+    358.9 v u_pilot1/u_ram/wd_in[5] (fakeram_256x128)
+    326.7   clock network delay (propagated) at the SRAM
+     50.0   library hold time
+    -10.7   slack (VIOLATED)
+
+Mending these needs a delay cell on each input, which means placement and
+routing changes that the resizer could not make here. They stay open.
+
+Sign-off of the layout
+----------------------
+
+The whole ``signoff`` run of this layout (``build/signoff/cimbalom_mud``)
+passed setup at every mode and corner, and hold failed only on SRAM write
+data::
+
+    fail hold/func/FF: -0.01069 ns (at least 0), u_despreader/write_word[5]$_DFFE_PP_/QN to u_pilot1/u_ram/wd_in[5]; 230 of 41474 endpoints miss
+
+Antenna, structure, equivalence of the synthesized and final netlists, the
+final netlist's gate-level runs, the grid, crossings, placement, power,
+parasitics and corners now pass, and their pending rows were removed.
+
+The project's checks on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, 16 chains
+     - pass; its self-test passes after the bypass fix
+   * - four-state reset
+     - pass
+   * - idle against full load
+     - 10.62% (idle power on the final netlist with extracted parasitics)
+   * - SLVT share
+     - 23.49% of 165,779 cells
+   * - padding, reserved tracks
+     - pass
+   * - clock trunk
+     - 95.74%, but fails on five dangling SRAM delay buffers
+   * - clk_core insertion, skew at SS
+     - 401.3 ps, 159.1 ps (fail)
+   * - clk_core skew at FF
+     - 92.5 ps (fail)
+   * - clk_fft insertion, skew at SS
+     - 192.1 ps, 7.9 ps
