@@ -113,7 +113,19 @@ data::
 
 Antenna, structure, equivalence of the synthesized and final netlists, the
 final netlist's gate-level runs, the grid, crossings, placement, power,
-parasitics and corners now pass, and their pending rows were removed.
+parasitics, corners, constraints and macros now pass, and their pending rows
+were removed. Open with figures of this layout::
+
+    OPEN  ir     fail drop/VDD: 2.4265 % (at most 2), 15.3 mV at u_coef/u_ram
+                 fail drop/VSS: 4.5354 % (at most 2), 28.6 mV at u_coef/u_ram
+    OPEN  drc    fail rule/V1.M2.EN.2: 48905 of 'enclosure of V1 by M2 on one side : 5nm'
+                 fail rule/M3.S.6: 3648 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+    OPEN  clocks fail slew/func/TT: 115.83 ps (at most 60); 9 of 19624 pins over
+    OPEN  lvs    fail gds/wires: 20 wires, vias or pins of the database are missing from the GDS
+
+The DRC markers and the sign-off router check's corner-spacing violations
+were not reported by the flow's router; their cause (the router's rules
+against the deck's) is not yet studied.
 
 The project's checks on the final database:
 
