@@ -65,10 +65,13 @@ finish: eco
 	$(ORFS_ROUTE) finish
 
 # Timing ECO on the routed and filled database; 5_route.odb becomes its
-# result. It runs again whenever detailed routing or fill is newer.
+# result. flow/eco.tcl chooses the swaps on an extracted copy, and
+# flow/eco_apply.tcl applies them to the database as routed, patches
+# included. It runs again whenever detailed routing or fill is newer.
 eco: route
 	@if [ ! -f $(RESULTS)/5_4_eco.odb ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/5_4_eco.odb ]; then \
 		LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco && \
+		LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply && \
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
 		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc; \
 	fi

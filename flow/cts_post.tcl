@@ -91,9 +91,13 @@ global_connect
 detailed_placement
 
 # SRAM CLOCK OFFSET
-# Each SRAM clock is set 0 to 40 ps ahead of the mean clock arrival at the
-# registers that drive its inputs, at SS: a late branch moves one tree level
-# up, an early one gets delay buffers in front of its own buffer.
+# Each SRAM clock is set 20 to 40 ps ahead of the mean clock arrival at the
+# registers that drive its inputs, at SS. At FF the delay buffers of a branch
+# shrink less than the registers' gated tree, and an SRAM set only 0 to 20 ps
+# ahead at SS ended up to 41 ps behind its registers at FF after routing,
+# missing hold on its write data. A late branch drops its last delay buffer,
+# or moves one tree level up where it has none; an early one gets delay
+# buffers in front of its own buffer.
 set ::clock_tree_built 1
 source $::env(CIMBALOM_SDC)
 estimate_parasitics -placement
@@ -155,6 +159,9 @@ foreach inst [$block getInsts] {
     dict set targets [$inst getName] [mean_arrival $clocks]
   }
 }
+set sram_lead_min 20
+set delay_count 0
+set sram_lead_max 40
 for {set round 0} {$round < 10} {incr round} {
   set changed 0
   dict for {name target} $targets {
@@ -167,26 +174,36 @@ for {set round 0} {$round < 10} {incr round} {
       }
     }
     set input [$buffer findITerm A]
-    if {$ahead < 0} {
-      # late: one level up the tree, where there is one
-      set upper ""
-      foreach iterm [[$input getNet] getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-          set upper [[[$iterm getInst] findITerm A] getNet]
-        }
+    set upper_driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set upper_driver [$iterm getInst]
       }
-      if {$upper ne "" && $upper ne "NULL"} {
-        $input disconnect
-        $input connect $upper
-        incr changed
+    }
+    if {$ahead < $sram_lead_min} {
+      # late: without its last delay buffer, or one level up the tree
+      if {$upper_driver eq ""} {
+        continue
       }
-    } elseif {$ahead > 40} {
+      set upper [[$upper_driver findITerm A] getNet]
+      set old_net [$input getNet]
+      $input disconnect
+      $input connect $upper
+      if {[string match "[$buffer getName]_delay*" [$upper_driver getName]]} {
+        odb::dbInst_destroy $upper_driver
+        odb::dbNet_destroy $old_net
+      }
+      incr changed
+    } elseif {$ahead > $sram_lead_max} {
       # about 20 ps a delay cell at SS, at most eight a round
-      set count [expr {min(8, max(1, int(($ahead - 20) / 20)))}]
+      set count [expr {min(8, max(1, round(($ahead - 30) / 20.0)))}]
       set location [$buffer getLocation]
       for {set index 0} {$index < $count} {incr index} {
-        set delay [odb::dbInst_create $block $delay_cell "[$buffer getName]_delay${round}_$index"]
-        set delay_net [odb::dbNet_create $block "[$buffer getName]_delay${round}_${index}_net"]
+        while {[$block findInst "[$buffer getName]_delay$delay_count"] ne "NULL"} {
+          incr delay_count
+        }
+        set delay [odb::dbInst_create $block $delay_cell "[$buffer getName]_delay$delay_count"]
+        set delay_net [odb::dbNet_create $block "[$buffer getName]_delay${delay_count}_net"]
         $delay_net setSigType CLOCK
         [$delay findITerm A] connect [$input getNet]
         [$delay findITerm Y] connect $delay_net
@@ -206,6 +223,94 @@ for {set round 0} {$round < 10} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Delay buffers left without a load are removed, last of a chain first.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match "sram_clkbuf_*_delay*" [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getITerms]] < 2} {
+      utl::warn FLW 951 "Removing [$inst getName], which drives no load."
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      set removed 1
+      break
+    }
+  }
+}
+
+# SRAM INPUT HOLD CELLS
+# One hold buffer, no chain, in front of each SRAM input whose hold slack is
+# under the margin with the tree built. Routing took up to 21 ps from these
+# paths at FF against the global-route estimate, more than the repair margin.
+set hold_cell [[ord::get_db] findMaster $::env(SRAM_HOLD_CELL)]
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set slack [get_property [get_pins $pin_name] slack_min]
+    if {![string is double -strict $slack] || $slack >= $::env(SRAM_HOLD_MARGIN)} {
+      continue
+    }
+    set cell [odb::dbInst_create $block $hold_cell "sram_hold_$hold_cells"]
+    set delayed [odb::dbNet_create $block "sram_hold_${hold_cells}_net"]
+    $iterm disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    $iterm connect $delayed
+    set box [$iterm getBBox]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    incr hold_cells
+  }
+}
+utl::info FLW 949 "$hold_cells hold cells in front of SRAM inputs."
+
+# SCAN INPUT BUFFERS
+# The chains are stitched after port buffering, so each scan input gets its
+# buffer here, next to the pin.
+set port_buffer [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER)]
+foreach port [$block getBTerms] {
+  if {![string match "scan_in*" [$port getName]] || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set net [$port getNet]
+  set sinks [$net getITerms]
+  set first_sink [[lindex $sinks 0] getInst]
+  if {[llength $sinks] == 1 && [string match "BUF*" [[$first_sink getMaster] getName]]} {
+    continue
+  }
+  regsub -all {[^A-Za-z0-9]+} [$port getName] _ suffix
+  set name "input_[string trimright $suffix _]"
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set buffered [odb::dbNet_create $block "${name}_net"]
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 950 "[$port getName] buffered by $name."
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # TIMING REPAIR AFTER THE TREE
 

@@ -1,8 +1,12 @@
 # TIMING ECO ON THE ROUTED DATABASE
 
 # The routed database is extracted at both corners and the remaining setup
-# and hold misses are repaired by threshold-voltage swaps. The result
-# replaces 5_route.odb; 5_3_fillcell.odb keeps the state before the ECO.
+# and hold misses are repaired by threshold-voltage swaps. Extraction drops
+# the router's patches (the small rectangles that meet minimum area and via
+# enclosure), so this script only decides the swaps and writes them to
+# 5_4_eco.swaps; flow/eco_apply.tcl applies them to a fresh copy of
+# 5_3_fillcell.odb, which keeps every patch. The result replaces
+# 5_route.odb; 5_3_fillcell.odb keeps the state before the ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set ::clock_tree_built 1
@@ -24,8 +28,7 @@ utl::info FLW 960 "Before the ECO: setup [format %.1f [sta::time_sta_ui $setup_b
 # The nothing-to-do case leaves the routing as it is.
 if {$setup_before >= 0 && $hold_before >= 0} {
   utl::info FLW 961 "No setup or hold miss; the routed database is kept."
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+  close [open $::env(RESULTS_DIR)/5_4_eco.swaps w]
   exit
 }
 
@@ -63,6 +66,7 @@ proc swap_flavour {inst flavour} {
     return 0
   }
   $inst swapMaster $master
+  set ::swapped([$inst getName]) 1
   return 1
 }
 
@@ -156,5 +160,10 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 utl::info FLW 965 "After the ECO: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, $setup_swaps setup and $hold_swaps hold swaps."
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+# One line per swapped instance: its name and its final master.
+set out [open $::env(RESULTS_DIR)/5_4_eco.swaps w]
+foreach name [lsort [array names ::swapped]] {
+  puts $out [list $name [[[$block findInst $name] getMaster] getName]]
+}
+close $out
+utl::info FLW 966 "[array size ::swapped] instances written to 5_4_eco.swaps."
