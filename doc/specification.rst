@@ -675,8 +675,29 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit ``aa9ca7e``, the RTL of every run from
-``place-4`` on. Coverage there is 99.3% of lines and 98.8% of branches. The
-open items of the routed run ``route-4`` are physical (clock tree, SRAM hold,
-slew), except the register comparison of the RTL with the final netlist,
-whose cause is not yet found and which may call for a change. A later change to ``rtl/`` needs a reason from a report, a review
+``place-4`` to ``route-4``. Coverage there is 99.3% of lines and 98.8% of
+branches. A later change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, named in its commit message.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``delay_spread``: bit 0 of the stored ``M - 1`` is a constant, not a
+       register
+     - The sign-off register comparison of ``route-4`` found no partner in
+       the netlist for the constant register bit, and the noise term that
+       reads it could not be paired either.
+
+The same report's other mismatches, 676 registers in the sequencer's prefetch
+and window registers among others, came from synthesis. Yosys merged the
+memories' ports into wider ones and renumbered the words, so a flop carried
+the name of another entry than the RTL register it holds (``prefetched[1][0]``
+held entry 4). Synthesis now maps memories to flops before it merges ports
+(``flow/synth.tcl``, Memories), which changes no RTL. With both changes the
+comparison passes on the floorplan netlist (8 of 8 items, 42 of 61,812 compare
+points resting on 20,000 random cycles); the bench, coverage and mutant checks
+pass on the changed RTL.

@@ -46,6 +46,16 @@ proc connect_test_enable {top net cell pin} {
   }
 }
 
+# MEMORIES
+# Memories become word-wide flops before synthesis proper, each port kept at
+# its own width: merging ports into wider ones renumbers the words, and the
+# flops would then carry another entry's name than the RTL register they hold.
+memory -nomap -nowiden
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+memory_map
+
 # HIERARCHY
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$::env(SYNTH_HIERARCHICAL)} {
@@ -56,10 +66,6 @@ if {$::env(SYNTH_HIERARCHICAL)} {
 } else {
   synth -flatten -run :fine {*}$synth_args
 }
-
-json -o $::env(RESULTS_DIR)/mem.json
-exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
-  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 synth -top $top -run fine: {*}$synth_args
 chformal -remove

@@ -37,7 +37,8 @@ module delay_spread
   } state_t;
 
   state_t      state;
-  logic [4:0]  span;              // M - 1
+  logic [4:1]  span;              // M - 1 above its bit 0, which is always 1
+  logic [4:0]  scale;             // M - 1
   logic [2:0]  scale_bit;
   logic [36:0] noise_term;        // (M - 1) noise_min
   logic [11:0] detected_mask;
@@ -160,7 +161,7 @@ module delay_spread
       overflow      <= detect_result.overflow;
       count         <= detect_result.count;
       ports         <= detect_result.ports;
-      span          <= {detect_context.nrb[3:0] - 4'd1, 1'b1};
+      span          <= detect_context.nrb[3:0] - 4'd1;
       last_slot     <= 3'(detect_result.count - 4'd1);
     end
   end
@@ -184,6 +185,10 @@ module delay_spread
 
   // NOISE TERM
 
+  // Bit 0 of M - 1 is a constant, not a register: a register that never
+  // changes has no counterpart in the synthesized netlist.
+  assign scale = {span, 1'b1};
+
   // (M - 1) noise_min, one bit of M - 1 a cycle
   always_ff @(posedge clk) begin
     if (state == IDLE && detect_valid) begin
@@ -191,7 +196,7 @@ module delay_spread
       noise_term <= '0;
     end else if (state == SCALE) begin
       scale_bit  <= scale_bit - 3'd1;
-      noise_term <= (noise_term << 1) + (span[scale_bit] ? 37'(out_context.noise_min) : 37'd0);
+      noise_term <= (noise_term << 1) + (scale[scale_bit] ? 37'(out_context.noise_min) : 37'd0);
     end
   end
 
