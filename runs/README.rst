@@ -162,6 +162,33 @@ views and are estimates.
      - 0
      - 0 after 6 router iterations
      - 46,043 with macros at global route
+   * - ``place-6``
+     - ``637b9b9``
+     - detailed placement (rebuild from synthesis)
+     - +0.4
+     - 0
+     - ideal clocks
+     - not run
+     - not run
+     - 44,500 with macros
+   * - ``cts-4``
+     - ``637b9b9``
+     - clock tree, repair
+     - -97.5
+     - -11.8
+     - met (+10 margin, 11,024 hold buffers and 1,985 SRAM input hold cells)
+     - not run
+     - not run
+     - 45,146 with macros
+   * - ``grt-4``
+     - ``637b9b9``
+     - global route, repair
+     - -7.9
+     - -0.008
+     - met (+10 margin, 742 more)
+     - 0
+     - not run
+     - 46,187 with macros
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,
