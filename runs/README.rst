@@ -189,10 +189,20 @@ views and are estimates.
      - 0
      - not run
      - 46,187 with macros
+   * - ``route-5``
+     - ``637b9b9``
+     - detailed route, ECO, fill, GDS, part of ``signoff``
+     - +0.9 (extracted, worst of SS and FF; -18.7 before the ECO)
+     - 0
+     - -4.6 after the ECO
+     - 0
+     - 0 after 5 router iterations
+     - 46,187 with macros at global route
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,
 route-3), cts-3.rst (place-5, cts-3, grt-3 and the tree trials),
-route-4.rst and mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
+route-4.rst, route-5.rst (place-6 to route-5), ir-1.rst (grid trial) and
+mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
 own mode (both test inputs free); grt-2 timing uses global-route
 estimates.

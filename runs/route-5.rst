@@ -45,12 +45,55 @@ is the open skew item, is the cause; an SRAM clock set from the mean of its
 drivers then takes the difference out of its read paths. Global routing's
 estimates and repair took the worst path to -7.9 ps (2 endpoints).
 
-Detailed route
---------------
+Detailed route and ECO
+----------------------
 
 Global route ended with no overflow (M2 39.0%, M3 36.9%, M6 16.9% and M7
-2.1% of their resources). Detailed routing took 65 minutes for its first
-iteration (55,614 violations) and about 45 and 30 for the next two (8,844
-and 6,770), against 86 minutes for all six of ``route-4``. It had not ended
-when this record was written, so this run has no routed, ECO or sign-off
-figures yet.
+2.1% of their resources). Detailed routing took 2 h 42 min at ten threads
+(86 minutes for ``route-4``), with a peak of 46.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 55614.
+    [INFO DRT-0199]   Number of violations = 8844.
+    [INFO DRT-0199]   Number of violations = 6770.
+    [INFO DRT-0199]   Number of violations = 289.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1340999 um.
+
+The ECO chose its swaps on an extracted copy and applied them to the routed
+database, patches kept::
+
+    [INFO FLW-0960] Before the ECO: setup -18.7 ps, hold -4.6 ps.
+    [INFO FLW-0965] After the ECO: setup 0.9 ps, hold -4.6 ps, 229 setup and 5 hold swaps.
+
+Project checks on ``6_final.odb``
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``route-4``
+     - ``route-5``
+   * - insertion of ``clk_core`` at SS
+     - 401.3 ps
+     - 417.4 ps
+   * - skew of ``clk_core`` at SS, FF
+     - 159.1, 92.5 ps
+     - 124.4, 80.8 ps
+   * - largest SRAM clock lead at SS
+     - 22.3 ps
+     - 14.3 ps
+   * - trunk on M5 to M7
+     - 95.74%, report failed on five unloaded delay buffers
+     - 94.90% of 15,441 um
+   * - SLVT share
+     - 23.49% of 165,779 cells
+     - 22.24% of 170,453 cells
+   * - padding, reserved tracks
+     - pass
+     - pass (40,489 cells, 831 M6 and 997 M7 tracks)
+
+The skew fell by 35 ps at SS and the insertion rose by 16 ps; neither change
+has been traced to its cause. The trunk share fell under 95% by 0.1 point,
+and the trunk nets have not yet been read one by one.
