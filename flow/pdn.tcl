@@ -2,13 +2,17 @@
 
 # Sizing at the 2% limit (12.6 mV per rail at SS) over a 256x256 macro, which
 # draws 7 mW on 2,790 um2 (4 uA/um2, the densest load in the block):
-#   M7  groups of eight 0.032 um wires (four per net) every 6.4 um, fed from the
-#       chip's M8 every 20 um of height: about 4 mV at the midpoint;
-#   M6  groups of four wires (two per net) every 6.4 um carry each M5 strap to
-#       the M7 groups: under 1 mV;
-#   M5  0.216 um straps every 10.8 um, tied to M6 every 6.4 um: under 0.5 mV;
-#   M1 and M2 rails between M5 straps add about 0.2 mV at 2 uA/um2 of cells.
-# That leaves half the limit for the vias and for cell power above the estimate.
+#   M7  groups of sixteen 0.032 um wires (eight per net) every 6.4 um, fed from
+#       the chip's M8 every 20 um of height;
+#   M6  groups of eight wires (four per net) every 6.4 um carry each M5 strap to
+#       the M7 groups;
+#   M5  0.216 um straps every 10.8 um over the cells, and every 5.4 um over each
+#       SRAM, tied to M6 every 6.4 um;
+#   M1 and M2 rails between M5 straps.
+# With one M5 strap per net across a 16.72 um SRAM and half these M6 and M7
+# wires, the grid analysis of the placed database read 20.6 mV on VDD and
+# 24.3 mV on VSS at the coefficient SRAM, M6 and M7 two thirds of it; with
+# these, 9.4 and 9.0 mV (run ir-1 in runs/).
 # M6 and M7 straps are minimum-width wires on free tracks, because a wider
 # strap does not fit between two reserved tracks. pdngen can neither place them
 # on tracks next to an obstruction nor via them, so flow/pdn_straps.tcl draws
@@ -40,4 +44,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 set halo $::env(MACRO_HALO_UM)
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
   -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.216 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid sram -layers {M4 M5}

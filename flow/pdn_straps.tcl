@@ -2,14 +2,14 @@
 
 # Each gap between two reserved tracks carries VDD on its first free track
 # and VSS on its third, which keeps different nets one free track apart and
-# every cut far from the next. An M6 group spans two gaps and an M7 group four,
-# one group every 6.4 um. The M7 wires are the block's supply pins.
+# every cut far from the next. An M6 group spans four gaps and an M7 group
+# eight, one group every 6.4 um. The M7 wires are the block's supply pins.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set group_pitch [expr {round(6.4 * $dbu)}]
-set group_gaps {M6 2 M7 4}
+set group_gaps {M6 4 M7 8}
 set reserved_step 5
 set cut_pitch [expr {round(0.072 * $dbu)}]
 
@@ -43,6 +43,10 @@ proc group_tracks {layer gaps step pitch} {
     for {set offset 0} {$offset < $gaps} {incr offset} {
       foreach free {1 3} net {VDD VSS} {
         set centre [lindex $tracks [expr {($gap + $offset) * $step + $free}]]
+        # The last group can run past the last track.
+        if {$centre eq ""} {
+          continue
+        }
         if {$centre - $half >= $low && $centre + $half <= $high} {
           dict lappend found $net $centre
         }
