@@ -198,11 +198,51 @@ views and are estimates.
      - 0
      - 0 after 5 router iterations
      - 46,187 with macros at global route
+   * - ``place-7``
+     - ``a821ac6``
+     - detailed placement (rebuild from synthesis, grid of ``ir-1``)
+     - -0.1 (2 endpoints)
+     - -0.0002
+     - ideal clocks
+     - not run
+     - not run
+     - 44,501 with macros
+   * - ``cts-5``
+     - ``a821ac6``
+     - clock tree, repair
+     - -78.1 (``func``, 410 endpoints)
+     - -5.47
+     - met in the flow's mode (+10 margin, 11,938 hold buffers and 1,968
+       SRAM input hold cells)
+     - not run
+     - not run
+     - 45,144 with macros
+   * - ``grt-5``
+     - ``a821ac6``
+     - global route, repair
+     - -5.35
+     - -0.028
+     - met (+10 margin, 1,079 more)
+     - 0
+     - not run
+     - 46,270 with macros
+   * - ``cts-6``
+     - flow after ``a821ac6``
+     - clock tree and repair on ``place-7``, new SRAM branches, feed and
+       leaf balance
+     - -39.3 (``func``, 911 endpoints)
+     - -10.5
+     - met in the flow's mode (10,339 hold buffers and 1,785 SRAM input
+       hold cells)
+     - not run
+     - not run
+     - not measured
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,
 route-3), cts-3.rst (place-5, cts-3, grt-3 and the tree trials),
-route-4.rst, route-5.rst (place-6 to route-5), ir-1.rst (grid trial) and
+route-4.rst, route-5.rst (place-6 to route-5), ir-1.rst (grid trial),
+route-6.rst (place-7 to route-6), cts-6.rst (tree trial) and
 mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
 own mode (both test inputs free); grt-2 timing uses global-route
 estimates.
