@@ -41,3 +41,43 @@ Global route ended with no overflow (M2 38.9%, M3 37.0%, M6 18.4% and M7
 2.5% of their resources; 16.9% and 2.1% on M6 and M7 with the old grid).
 Repair took setup to -1.5 ps (one endpoint) and then added 1,079 hold
 buffers, after which the stage's report read -5.35 ps (-0.028 ns).
+
+Detailed route and ECO
+----------------------
+
+Detailed routing took 95 minutes at ten threads (162 for ``route-5``, which
+shared the machine), with a peak of 46.4 GB::
+
+    [INFO DRT-0199]   Number of violations = 55812.
+    [INFO DRT-0199]   Number of violations = 8918.
+    [INFO DRT-0199]   Number of violations = 6548.
+    [INFO DRT-0199]   Number of violations = 254.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 1349606 um.
+    [INFO ANT-0002] Found 0 net violations.
+
+The ECO of the flow then took setup from -47.7 to +0.8 ps with 302 swaps to
+SLVT. Hold stayed at -9.2 ps: every cell of the failing paths but the
+launching register was at the slowest flavour already::
+
+    [INFO FLW-0960] Before the ECO: setup -47.7 ps, hold -9.9 ps.
+    [INFO FLW-0965] After the ECO: setup 0.8 ps, hold -9.2 ps, 302 setup and 81 hold swaps.
+
+We also tried an ECO that may slow the launching register of a hold path
+and makes the driver of a net over its slew limit one flavour faster. Its
+first version also slowed the capturing register, which needs more hold
+time as RVT, and hold fell to -11.7 ps in the first round. With only the
+launching register, hold reached -4.8 ps after 180 swaps (99 of them
+registers), but the final setup figure read -1020.9 ps, whose path we
+could not report before the next stage had to start. The slew swaps made
+four drivers faster; 75 pins were over their limit before the setup swaps
+and 86 after the ECO, and the rest are driven by SLVT buffers (BUFx10 and
+BUFx16f) with no faster flavour. That version is not in the flow, and the
+layout carries the flow's own ECO.
+
+The STA session that loads both corners warns that the RVT fast-corner
+Liberty (``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``) has arcs of XOR, XNOR
+and half-adder cells that the slow-corner file (``..._211120``) lacks
+(STA-1111). The flow's own two-corner figures can differ from sign-off's,
+which loads one corner at a time, on paths through those cells.
