@@ -226,6 +226,16 @@ views and are estimates.
      - 0
      - not run
      - 46,270 with macros
+   * - ``route-6``
+     - ``a821ac6``
+     - detailed route, ECO, fill, GDS, whole ``signoff``
+     - -5.3 (``signoff``, ``func`` at SS; +0.8 in the flow's ECO, -47.7
+       before it)
+     - -0.030
+     - -9.2 at FF (17 endpoints in ``signoff``)
+     - 0
+     - 0 after 6 router iterations; ``signoff`` drc passes
+     - 46,270 with macros at global route
    * - ``cts-6``
      - flow after ``a821ac6``
      - clock tree and repair on ``place-7``, new SRAM branches, feed and

@@ -81,3 +81,64 @@ Liberty (``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``) has arcs of XOR, XNOR
 and half-adder cells that the slow-corner file (``..._211120``) lacks
 (STA-1111). The flow's own two-corner figures can differ from sign-off's,
 which loads one corner at a time, on paths through those cells.
+
+Sign-off and project checks
+---------------------------
+
+The whole ``signoff`` run (``--record``, twelve jobs) and the project's
+checks read ``6_final`` of this build. The checks that passed, and the
+figures of those that did not::
+
+    OPEN  electrical   slew/func/FF: 89 pins over; worst clkbuf_leaf_72_g_lane[1].lane_clk/A 0.3781 ns (at most 0.32)
+    OPEN  slack        setup/func/SS: -0.00526 ns, m_axis_tready to u_egress/entry_data[318]$_DFFE_PP_/D; 9 of 41486 endpoints miss
+                       hold/func/FF: -0.009213 ns, u_lane_sequencer/lane_pilots[305]$_DFFE_PP_/QN to g_lane[1]...a[25]$_DFF_P_/SI; 17 endpoints
+    OPEN  clocks       port_skew/func/SS/clk_core: 0.080765 ns (at most 0.04705); 5 of 1060 port registers over
+    FAIL  drc          nothing fails under the pending row cimbalom_mud:drc: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``route-5``
+     - ``route-6``
+   * - slew over the limit, pins at SS, TT, FF
+     - 106, 17, 49
+     - 70, 64, 89
+   * - hold at SS, TT, FF
+     - -2.1, -2.9, -4.6 ps
+     - -4.3, -4.9, -9.2 ps
+   * - setup, worst mode and corner
+     - passes
+     - -5.3 ps (``func``, SS)
+   * - static drop, VDD and VSS
+     - not finished (``route-4``: 2.43%, 4.54%)
+     - 3.45%, 2.84%
+   * - drc
+     - not finished (``route-4``: failed)
+     - passes on 173 of 864 windows
+   * - insertion of ``clk_core`` at SS
+     - 417.4 ps
+     - 432.7 ps
+   * - skew of ``clk_core`` at SS, FF
+     - 124.4, 80.8 ps
+     - 128.3, 72.8 ps
+   * - largest SRAM clock lead, latest SRAM at SS
+     - 14.3 ps, -104.8 ps
+     - 5.4 ps, -117.9 ps
+   * - trunk on M5 to M7
+     - 94.90% of 15,441 um
+     - 93.00% of 16,111.7 um
+   * - SLVT share
+     - 22.24% of 170,453 cells
+     - 21.99% of 171,631 cells
+   * - idle against full-load power
+     - not run (``route-4``: 10.62%)
+     - 10.30% of 78.01 mW
+
+The grid of ``ir-1`` did not bring the drop under 2%. It took away the hot
+spot at ``u_coef``, and the worst nodes now lie in the cell rows: on VDD
+at the leaf clock buffer ``clkbuf_leaf_72_g_lane[1].lane_clk``
+(46.9, 62.9 um), the same cell whose input breaks the slew limit, and on
+VSS at (226.0, 69.7 um). Those places have not been studied yet. The scan
+shift passes through all 16 chains on the final netlist, and the padding
+and reserved-track items pass.
