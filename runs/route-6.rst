@@ -85,15 +85,20 @@ which loads one corner at a time, on paths through those cells.
 Sign-off and project checks
 ---------------------------
 
-The whole ``signoff`` run (``--record``, twelve jobs) and the project's
-checks read ``6_final`` of this build. The checks that passed, and the
-figures of those that did not::
+The whole ``signoff`` run (``--record``, twelve jobs, 57 minutes) and the
+project's checks read ``6_final`` of this build. Routing and drc passed,
+but the run ended with SIGNOFF FAIL because the rows of ``route-4`` for
+both were still in ``signoff/pending``; they are removed. The figures of
+the checks that did not pass::
 
     OPEN  electrical   slew/func/FF: 89 pins over; worst clkbuf_leaf_72_g_lane[1].lane_clk/A 0.3781 ns (at most 0.32)
     OPEN  slack        setup/func/SS: -0.00526 ns, m_axis_tready to u_egress/entry_data[318]$_DFFE_PP_/D; 9 of 41486 endpoints miss
                        hold/func/FF: -0.009213 ns, u_lane_sequencer/lane_pilots[305]$_DFFE_PP_/QN to g_lane[1]...a[25]$_DFF_P_/SI; 17 endpoints
     OPEN  clocks       port_skew/func/SS/clk_core: 0.080765 ns (at most 0.04705); 5 of 1060 port registers over
+    OPEN  ir           drop/VDD: 3.4522 % (at most 2), 21.7 mV at clkbuf_leaf_72_g_lane[1].lane_clk (46.926, 62.91)
+    FAIL  routing      nothing fails under the pending row cimbalom_mud:routing: remove the row
     FAIL  drc          nothing fails under the pending row cimbalom_mud:drc: remove the row
+    SIGNOFF FAIL cimbalom_mud (not signed off): 22 passed; failed: routing, drc; open: ir, slack, clocks, electrical
 
 .. list-table::
    :header-rows: 1
@@ -112,10 +117,13 @@ figures of those that did not::
      - -5.3 ps (``func``, SS)
    * - static drop, VDD and VSS
      - not finished (``route-4``: 2.43%, 4.54%)
-     - 3.45%, 2.84%
+     - 3.45%, 1.91%
    * - drc
      - not finished (``route-4``: failed)
      - passes on 173 of 864 windows
+   * - router check of ``signoff``
+     - not finished (``route-4``: corner spacing)
+     - passes
    * - insertion of ``clk_core`` at SS
      - 417.4 ps
      - 432.7 ps
@@ -135,10 +143,11 @@ figures of those that did not::
      - not run (``route-4``: 10.62%)
      - 10.30% of 78.01 mW
 
-The grid of ``ir-1`` did not bring the drop under 2%. It took away the hot
-spot at ``u_coef``, and the worst nodes now lie in the cell rows: on VDD
-at the leaf clock buffer ``clkbuf_leaf_72_g_lane[1].lane_clk``
-(46.9, 62.9 um), the same cell whose input breaks the slew limit, and on
-VSS at (226.0, 69.7 um). Those places have not been studied yet. The scan
+The grid of ``ir-1`` brought VSS under 2% (1.91%, 12.1 mV) but not VDD
+(3.45%, 21.7 mV). It took away the hot spot at ``u_coef``, and the worst
+nodes now lie in the cell rows: on VDD at the leaf clock buffer
+``clkbuf_leaf_72_g_lane[1].lane_clk`` (46.9, 62.9 um), the same cell whose
+input breaks the slew limit, and on VSS at ``clkbuf_3_2__f_g_lane[1].lane_clk``
+(149.9, 21.6 um). Those places have not been studied yet. The scan
 shift passes through all 16 chains on the final netlist, and the padding
 and reserved-track items pass.
