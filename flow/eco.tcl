@@ -26,7 +26,9 @@ set hold_before [sta::worst_slack_cmd min]
 utl::info FLW 960 "Before the ECO: setup [format %.1f [sta::time_sta_ui $setup_before]] ps, hold [format %.1f [sta::time_sta_ui $hold_before]] ps."
 
 # The nothing-to-do case leaves the routing as it is.
-if {$setup_before >= 0 && $hold_before >= 0} {
+set slew_before [sta::max_slew_violation_count]
+utl::info FLW 967 "Before the ECO: $slew_before pins over their slew limit."
+if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
   utl::info FLW 961 "No setup or hold miss; the routed database is kept."
   close [open $::env(RESULTS_DIR)/5_4_eco.swaps w]
   exit
@@ -45,10 +47,15 @@ proc flavour_of {master_name} {
   return {}
 }
 
-proc swappable {inst} {
+# Registers may only go slower, for hold: a slower flop loads the tree with
+# about the same pin capacitance, and its setup paths are guarded below.
+proc swappable {inst {registers 0}} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential] || [$master findMTerm GCLK] ne "NULL"} {
+  if {[$master isBlock] || [$master findMTerm GCLK] ne "NULL"} {
     return 0
+  }
+  if {[$master isSequential]} {
+    return [expr {$registers && [$master findMTerm CLK] ne "NULL" && [flavour_of [$master getName]] ne ""}]
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -70,18 +77,22 @@ proc swap_flavour {inst flavour} {
   return 1
 }
 
-proc path_insts {path} {
+# Only the launching register may be swapped: a slower capturing register
+# needs more hold time.
+proc path_insts {path registers} {
   set block [ord::get_db_block]
   set insts {}
+  set launch 1
   foreach point [get_property $path points] {
     set iterm [sta::sta_to_db_pin [get_property $point pin]]
     if {$iterm eq "NULL" || $iterm eq ""} {
       continue
     }
     set inst [$iterm getInst]
-    if {$inst ni $insts && [swappable $inst]} {
+    if {$inst ni $insts && [swappable $inst [expr {$registers && $launch}]]} {
       lappend insts $inst
     }
+    set launch 0
   }
   return $insts
 }
@@ -92,7 +103,7 @@ proc failing_paths {delay margin} {
   set paths {}
   foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
                   -slack_max $margin] {
-    lappend paths [path_insts $path]
+    lappend paths [path_insts $path [expr {$delay eq "min"}]]
   }
   return $paths
 }
@@ -100,7 +111,11 @@ proc failing_paths {delay margin} {
 proc worst_setup_through {inst} {
   set worst 1e6
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] || [$iterm isInputSignal]} {
       set slack [get_property [sta::find_pin [$iterm getName]] slack_max]
       if {$slack ne "" && $slack < $worst} {
         set worst $slack
@@ -131,20 +146,102 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 
+# Slew: the driver of each net with a pin over its slew limit goes one
+# flavour faster per round. report_check_types is the only list of the
+# violating pins, so its report is read back and every line is accounted for.
+proc slew_drivers {} {
+  set report [file join $::env(RESULTS_DIR) 5_4_eco_slew.rpt]
+  report_check_types -max_slew -violators > $report
+  set drivers {}
+  set pins 0
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)$} $line -> name]} {
+      utl::error FLW 968 "Unread line of the slew report: $line"
+    }
+    incr pins
+    # The report drops the escapes that the database keeps on some names.
+    set block [ord::get_db_block]
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$slash > 0 && $inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    } else {
+      set bterm [$block findBTerm $name]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 969 "No pin or net for $name of the slew report."
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] ni $drivers} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+  close $in
+  if {$pins == 0 && [sta::max_slew_violation_count] > 0} {
+    utl::error FLW 973 "[sta::max_slew_violation_count] slew violations but none read from $report."
+  }
+  return $drivers
+}
+
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  set count [sta::max_slew_violation_count]
+  foreach inst [slew_drivers] {
+    set flavour [lindex [flavour_of [[$inst getMaster] getName]] 1]
+    set faster [lindex $flavours [expr {[lsearch $flavours $flavour] + 1}]]
+    if {![swappable $inst] || $faster eq "" || ![swap_flavour $inst $faster]} {
+      utl::warn FLW 974 "[$inst getName] ([[$inst getMaster] getName]) drives a net over its slew limit and has no faster flavour."
+      continue
+    }
+    # A faster driver loads its own driver more, which can break that net.
+    set after [sta::max_slew_violation_count]
+    if {$after >= $count} {
+      swap_flavour $inst $flavour
+      continue
+    }
+    set count $after
+    set ::slew_driver([$inst getName]) 1
+    incr changed
+  }
+  incr slew_swaps $changed
+  utl::info FLW 975 "Slew round $round: $changed drivers one flavour faster, [sta::max_slew_violation_count] pins over their slew limit."
+  if {$changed == 0} {
+    break
+  }
+}
+
 # Hold: cells of a failing path go one flavour slower, nearest the endpoint
-# first, where at least 20 ps of setup slack through them remains.
+# first, where at least 20 ps of setup slack through them remains and no
+# pin goes over its slew limit. Drivers made faster for slew keep their
+# flavour.
 set setup_guard 20.0
 set hold_swaps 0
 for {set round 1} {$round <= 8} {incr round} {
   set changed 0
+  # Incremental timing after register swaps read setup 1 ns too low; each
+  # round and the final figures start from a full update.
+  sta::find_timing -full_update
   foreach insts [failing_paths min $hold_margin] {
+    set slew_count [sta::max_slew_violation_count]
     foreach inst [lreverse $insts] {
       set flavour [lindex [flavour_of [[$inst getMaster] getName]] 1]
       set slower [lindex $flavours [expr {[lsearch $flavours $flavour] - 1}]]
-      if {$flavour eq "R" || ![swap_flavour $inst $slower]} {
+      if {$flavour eq "R" || [info exists ::slew_driver([$inst getName])] || ![swap_flavour $inst $slower]} {
         continue
       }
-      if {[worst_setup_through $inst] < $setup_guard} {
+      if {[worst_setup_through $inst] < $setup_guard || [sta::max_slew_violation_count] > $slew_count} {
         swap_flavour $inst $flavour
         continue
       }
@@ -158,7 +255,8 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
-utl::info FLW 965 "After the ECO: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, $setup_swaps setup and $hold_swaps hold swaps."
+sta::find_timing -full_update
+utl::info FLW 965 "After the ECO: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, [sta::max_slew_violation_count] pins over their slew limit; $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps."
 
 # One line per swapped instance: its name and its final master.
 set out [open $::env(RESULTS_DIR)/5_4_eco.swaps w]

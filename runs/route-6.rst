@@ -69,12 +69,21 @@ and makes the driver of a net over its slew limit one flavour faster. Its
 first version also slowed the capturing register, which needs more hold
 time as RVT, and hold fell to -11.7 ps in the first round. With only the
 launching register, hold reached -4.8 ps after 180 swaps (99 of them
-registers), but the final setup figure read -1020.9 ps, whose path we
-could not report before the next stage had to start. The slew swaps made
-four drivers faster; 75 pins were over their limit before the setup swaps
-and 86 after the ECO, and the rest are driven by SLVT buffers (BUFx10 and
-BUFx16f) with no faster flavour. That version is not in the flow, and the
-layout carries the flow's own ECO.
+registers), but the session's final setup figure read -1020.9 ps. The same
+swaps applied to ``5_3_fillcell.odb`` in a fresh session, with the ECO's
+SPEF, read +0.75 ps of setup and -4.78 ps of hold, so the figure came from
+incremental timing after register swaps. With a full timing update before
+each hold round and before the last figures, the script read the same in
+its own session (run on ``route-6``'s routed database in a separate flow
+variant)::
+
+    [INFO FLW-0965] After the ECO: setup 0.8 ps, hold -4.8 ps, 86 pins over their slew limit; 302 setup, 4 slew and 180 hold swaps.
+
+The slew swaps made four drivers faster. 75 pins were over their limit
+before the setup swaps and 86 after the ECO, and the rest are driven by
+SLVT buffers (BUFx10 and BUFx16f) with no faster flavour. This version is
+the flow's ECO after ``a821ac6``; the ``route-6`` layout carries the
+earlier one, so its sign-off figures below do not include it.
 
 The STA session that loads both corners warns that the RVT fast-corner
 Liberty (``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407``) has arcs of XOR, XNOR
