@@ -97,8 +97,12 @@ Sign-off and project checks
 The whole ``signoff`` run (``--record``, twelve jobs, 57 minutes) and the
 project's checks read ``6_final`` of this build. Routing and drc passed,
 but the run ended with SIGNOFF FAIL because the rows of ``route-4`` for
-both were still in ``signoff/pending``; they are removed. The figures of
-the checks that did not pass::
+both were still in ``signoff/pending``. With both rows removed, a second
+whole run (66 minutes) ended with the same figures and::
+
+    SIGNOFF OPEN cimbalom_mud (not signed off): 24 passed; open: ir, slack, clocks, electrical
+
+The figures of the checks that did not pass, from the first run::
 
     OPEN  electrical   slew/func/FF: 89 pins over; worst clkbuf_leaf_72_g_lane[1].lane_clk/A 0.3781 ns (at most 0.32)
     OPEN  slack        setup/func/SS: -0.00526 ns, m_axis_tready to u_egress/entry_data[318]$_DFFE_PP_/D; 9 of 41486 endpoints miss
