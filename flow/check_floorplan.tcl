@@ -48,7 +48,19 @@ if {$cell_area eq "NULL" || $macro_area eq "NULL"} {
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
   set utilization [expr {100.0 * $area / $core_area}]
   set target [setting CORE_TARGET_UTILIZATION]
-  if {abs($utilization - $target) > 0.5} {
+  if {[info exists ::env(FLOORPLAN_DIE_UM)] && $::env(FLOORPLAN_DIE_UM) ne ""} {
+    # A frozen outline holds a netlist that grew by at most two points.
+    lassign $::env(FLOORPLAN_DIE_UM) frozen_width frozen_height
+    if {[$die dx] != [to_dbu $block $frozen_width] || [$die dy] != [to_dbu $block $frozen_height]} {
+      fail outline [format "die %.3f x %.3f um, frozen at %s x %s um" [expr {[$die dx] / double($dbu)}] \
+        [expr {[$die dy] / double($dbu)}] $frozen_width $frozen_height]
+    }
+    if {$utilization > $target + 2.0} {
+      fail utilization [format "%.2f%% at floorplan in the frozen outline, target %s%%" $utilization $target]
+    } else {
+      pass utilization [format "%.2f%% at floorplan in the frozen outline" $utilization]
+    }
+  } elseif {abs($utilization - $target) > 0.5} {
     fail utilization [format "%.2f%% at floorplan, target %s%%" $utilization $target]
   } else {
     pass utilization [format "%.2f%% at floorplan" $utilization]

@@ -30,27 +30,41 @@ foreach inst [$block getInsts] {
   }
 }
 
-set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
-set aspect $::env(DIE_ASPECT)
+# The outline is frozen with the netlist: FLOORPLAN_DIE_UM gives the die, and
+# the utilization is reported against it. Without it the core is sized from
+# the target utilization.
 set margin $::env(CORE_MARGIN_UM)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# (aspect * h - 2m) (h - 2m) = core area, solved for the die height h
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set die_width [expr {$aspect * $die_height}]
-
 set pitch [[[ord::get_db_tech] findLayer $::env(MACRO_PIN_LAYER)] getPitchY]
 set row_dbu [$site getHeight]
 set row_step 1
 while {($row_step * $row_dbu) % $pitch != 0} {
   incr row_step
 }
-set rows [expr {$row_step * round(($die_height - 2.0 * $margin) / $row_height / $row_step)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round(($aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
+if {[info exists ::env(FLOORPLAN_DIE_UM)] && $::env(FLOORPLAN_DIE_UM) ne ""} {
+  lassign $::env(FLOORPLAN_DIE_UM) die_width die_height
+  set rows [expr {round(($die_height - 2.0 * $margin) / $row_height)}]
+  set sites [expr {round(($die_width - 2.0 * $margin) / $site_width)}]
+  if {$rows % $row_step != 0 || abs($rows * $row_height + 2.0 * $margin - $die_height) > 1e-6
+      || abs($sites * $site_width + 2.0 * $margin - $die_width) > 1e-6} {
+    utl::error FLW 913 "Frozen die $die_width x $die_height um is off the row, site or M4 grid."
+  }
+  set core_height [expr {$rows * $row_height}]
+  set core_width [expr {$sites * $site_width}]
+} else {
+  set utilization [expr {$::env(CORE_TARGET_UTILIZATION) / 100.0}]
+  set aspect $::env(DIE_ASPECT)
+  set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+  # (aspect * h - 2m) (h - 2m) = core area, solved for the die height h
+  set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+  set c [expr {4.0 * $margin * $margin - $core_area}]
+  set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+
+  set rows [expr {$row_step * round(($die_height - 2.0 * $margin) / $row_height / $row_step)}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {round(($aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin) / $site_width)}]
+  set core_width [expr {$sites * $site_width}]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

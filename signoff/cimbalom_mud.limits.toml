@@ -69,3 +69,10 @@ load_ff = 8.0
 [[goal]]
 figure = "bench_carrier_cycles"
 max = 30000
+
+# Outline at RTL freeze: a 52% starting utilization (cells and macros over the
+# core) on the frozen netlist gives a core of about 82,750 um2 at 1.2:1 and,
+# with the 2.16 um core margin, a die of about 85,300 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 85300
