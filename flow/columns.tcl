@@ -2,8 +2,8 @@
 
 # Columns from west to east, each with its macros (north one first) and
 # orientation. Logic regions lie between them and take the width that is left,
-# in the proportions of the first floorplan (35, 22.28, 60.03 and 15.5 um for
-# the 266 um core). Estimate column A abuts pilot column E, and C abuts B.
+# in proportion to the units they hold (70, 24, 73 and 14 um in the frozen
+# core). Estimate column A abuts pilot column E, and C abuts B.
 set ::macro_columns {
   {pilot_w    fakeram_256x128  {u_pilot0 u_pilot1}       MY}
   {pilot_e    fakeram_256x128  {u_pilot2 u_pilot3}       R0}
@@ -11,8 +11,8 @@ set ::macro_columns {
   {estimate_b fakeram7_256x256 {u_estimate2 u_estimate3} R0}
   {estimate_c fakeram7_256x256 {u_estimate4 u_estimate5} MY}
 }
-set ::logic_ahead {35.0 22.28 0.0 60.03 0.0}   ;# logic width west of each column
-set ::logic_east 15.5
+set ::logic_ahead {70.0 24.0 0.0 73.0 0.0}   ;# logic width west of each column
+set ::logic_east 14.0
 set ::coefficient_macro {fakeram7_128x64 u_coef R0}
 
 proc to_dbu {block microns} {

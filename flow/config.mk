@@ -36,6 +36,8 @@ export TEST_ENABLE_PORT = scan_en
 
 # FLOORPLAN
 export CORE_TARGET_UTILIZATION = 52
+# Outline frozen with the netlist: the die of a 52% start on it
+export FLOORPLAN_DIE_UM = 318.816 265.68
 export DIE_ASPECT = 1.2
 export CORE_MARGIN_UM = 2.16
 export MACRO_PIN_LAYER = M4
@@ -55,6 +57,10 @@ export IO_PLACER_V = M5
 
 # PLACEMENT
 export PLACE_DENSITY_LB_ADDON = 0.20
+# Units start spread over their regions (flow/regions.tcl), and the placer
+# keeps that start instead of a quadratic placement from the core centre.
+export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/padding.tcl
@@ -98,14 +104,16 @@ export SRAM_HOLD_MARGIN = 25
 export SCAN_IN_BUFFER = BUFx2_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
+# The flow's extraction read 6.1 ps more setup slack than sign-off's on the
+# routed database (route-6: +0.8 against -5.3 ps), so repair aims above that.
+export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ECO ON THE ROUTED DATABASE
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 8
 export ECO_HOLD_MARGIN = 5
 
 # ROUTING LAYERS

@@ -62,3 +62,6 @@ foreach inst $placed {
     [expr {min([$box xMax] + $halo, [$core xMax])}] [expr {min([$box yMax] + $halo, [$core yMax])}]
 }
 utl::info FLW 942 "Placed [llength $placed] macros with halos and keep-outs."
+
+# PLACEMENT REGIONS
+source [file join [file dirname [info script]] regions.tcl]

@@ -1,10 +1,15 @@
 # SCAN CHAINS BY LOCATION
 
 # Chains 0 to 13 take the clk_core flops and 14 and 15 the clk_fft flops. The
-# flops of a domain are cut into equal-count vertical stripes, one a chain, and
-# each stripe is walked in a serpentine of short bands from the north edge,
-# where the scan pins sit. A synchronizer's first stage is always followed by
-# its own second stage, so it feeds no other flop and never ends a chain.
+# flops of a clock are taken gated domain by gated domain, west to east, and
+# cut into equal-count chains, so that consecutive flops share a root gate
+# except where a chain passes from one domain to the next. Each chain's part
+# in a domain is walked in a serpentine of short bands from the north edge,
+# where the scan pins sit. The first and last flop of every clk_core chain are
+# egress flops, because the egress output registers set the mean arrival of
+# the port registers, which the chain ends are held to. A synchronizer's first
+# stage is always followed by its own second stage, so it feeds no other flop
+# and never ends a chain.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_height [expr {round(4.32 * $dbu)}]
@@ -14,6 +19,8 @@ set chain_domains {
   7 core_clk 8 core_clk 9 core_clk 10 core_clk 11 core_clk 12 core_clk 13 core_clk
   14 fft_clk 15 fft_clk
 }
+# Gated domain of the chain ends; empty for any flop of the clock
+set end_domains {core_clk u_egress_gate/u_cell fft_clk {}}
 
 # Clock source of a pin: through clock gates and single-input cells to a port
 proc clock_source {iterm} {
@@ -54,6 +61,46 @@ proc clock_source {iterm} {
     set iterm $next
   }
   return ""
+}
+
+# Root clock gate above a clock pin, or empty for an ungated flop
+proc root_gate {iterm} {
+  set gate ""
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return $gate
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return $gate
+    }
+    set inst [$driver getInst]
+    if {[string match "*_gate/u_cell" [$inst getName]]} {
+      set gate [$inst getName]
+    }
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next ""
+      foreach candidate [$inst getITerms] {
+        if {[$candidate isInputSignal]} {
+          set next $candidate
+          break
+        }
+      }
+      if {$next eq ""} {
+        return $gate
+      }
+    }
+    set iterm $next
+  }
+  return $gate
 }
 
 # SCAN FLOPS BY DOMAIN
@@ -137,6 +184,20 @@ proc serpentine {units band_height} {
   return $result
 }
 
+proc distance {inst x y} {
+  lassign [inst_center $inst] cx cy
+  return [expr {abs($cx - $x) + abs($cy - $y)}]
+}
+
+proc pin_center {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 933 "No port $name."
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 set chains [dict create]
 foreach domain {core_clk fft_clk} {
   set chain_ids {}
@@ -146,19 +207,68 @@ foreach domain {core_clk fft_clk} {
     }
   }
   set units [chain_units [dict get $flops $domain] $follower]
-  set keyed {}
+
+  # Chain ends: the free flops of the end domain nearest each chain's pins
+  set end_gate [dict get $end_domains $domain]
+  set candidates {}
+  set rest {}
   foreach unit $units {
-    lappend keyed [list [lindex [inst_center [lindex $unit 0]] 0] $unit]
+    if {[llength $unit] == 1 && ($end_gate eq "" || [root_gate [[lindex $unit 0] findITerm CLK]] eq $end_gate)} {
+      lappend candidates [lindex $unit 0]
+    } else {
+      lappend rest $unit
+    }
+  }
+  if {[llength $candidates] < 2 * [llength $chain_ids]} {
+    utl::error FLW 937 "Only [llength $candidates] flops of $domain can end its chains."
+  }
+  set ends [dict create]
+  foreach chain $chain_ids {
+    foreach {side port} [list first "scan_in\[$chain\]" last "scan_out\[$chain\]"] {
+      lassign [pin_center $block $port] x y
+      set keyed {}
+      foreach inst $candidates {
+        lappend keyed [list [distance $inst $x $y] $inst]
+      }
+      set nearest [lindex [lsort -integer -index 0 $keyed] 0 1]
+      set candidates [lsearch -all -inline -not -exact $candidates $nearest]
+      dict set ends $chain $side $nearest
+    }
+  }
+  foreach inst $candidates {
+    lappend rest [list $inst]
+  }
+
+  # Units by gated domain, domains west to east by their mean x
+  set by_gate [dict create]
+  foreach unit $rest {
+    dict lappend by_gate [root_gate [[lindex $unit 0] findITerm CLK]] $unit
+  }
+  set keyed {}
+  dict for {gate gate_units} $by_gate {
+    set sum 0
+    foreach unit $gate_units {
+      incr sum [lindex [inst_center [lindex $unit 0]] 0]
+    }
+    lappend keyed [list [expr {$sum / [llength $gate_units]}] $gate]
   }
   set units {}
   foreach item [lsort -integer -index 0 $keyed] {
-    lappend units [lindex $item 1]
+    set gate [lindex $item 1]
+    set gate_keyed {}
+    foreach unit [dict get $by_gate $gate] {
+      lappend gate_keyed [list [lindex [inst_center [lindex $unit 0]] 0] $gate $unit]
+    }
+    foreach entry [lsort -integer -index 0 $gate_keyed] {
+      lappend units [lrange $entry 1 2]
+    }
   }
+  utl::info FLW 938 "$domain: [dict size $by_gate] gated domains in its chains."
 
-  # Equal flop counts a stripe, west to east
+  # Equal flop counts a chain; each chain's part in a domain as a serpentine
   set total 0
-  foreach unit $units {
-    incr total [llength $unit]
+  foreach entry $units {
+    incr total [llength [lindex $entry 1]]
   }
   set count [llength $chain_ids]
   set index 0
@@ -166,17 +276,24 @@ foreach domain {core_clk fft_clk} {
   foreach chain $chain_ids {
     incr index
     set quota [expr {($total * $index + $count - 1) / $count}]
-    set stripe {}
+    set parts [dict create]
+    set part_order {}
     while {$taken < $quota && [llength $units] > 0} {
-      set unit [lindex $units 0]
+      lassign [lindex $units 0] gate unit
       set units [lrange $units 1 end]
-      lappend stripe $unit
+      if {![dict exists $parts $gate]} {
+        lappend part_order $gate
+      }
+      dict lappend parts $gate $unit
       incr taken [llength $unit]
     }
-    set ordered {}
-    foreach unit [serpentine $stripe $band_height] {
-      lappend ordered {*}$unit
+    set ordered [list [dict get $ends $chain first]]
+    foreach gate $part_order {
+      foreach unit [serpentine [dict get $parts $gate] $band_height] {
+        lappend ordered {*}$unit
+      }
     }
+    lappend ordered [dict get $ends $chain last]
     dict set chains $chain $ordered
   }
 }
@@ -232,7 +349,16 @@ dict for {chain insts} $chains {
       odb::dbNet_destroy $old_net
     }
   }
-  utl::info FLW 935 "Chain $chain: [llength $insts] flops on [dict get $chain_domains $chain]."
+  set crossings 0
+  set previous_gate ""
+  foreach inst $insts {
+    set gate [root_gate [$inst findITerm CLK]]
+    if {$inst ne [lindex $insts 0] && $gate ne $previous_gate} {
+      incr crossings
+    }
+    set previous_gate $gate
+  }
+  utl::info FLW 935 "Chain $chain: [llength $insts] flops on [dict get $chain_domains $chain], $crossings changes of gated domain."
 }
 
 # Nets left without loads by the swap (SI on its own QN) are gone now; tie
