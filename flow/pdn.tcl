@@ -6,13 +6,18 @@
 #       the chip's M8 every 20 um of height;
 #   M6  groups of eight wires (four per net) every 6.4 um carry each M5 strap to
 #       the M7 groups;
-#   M5  0.216 um straps every 10.8 um over the cells, and every 5.4 um over each
-#       SRAM, tied to M6 every 6.4 um;
+#   M5  0.216 um straps every 5.4 um, over the cells and over each SRAM, tied
+#       to M6 every 6.4 um;
 #   M1 and M2 rails between M5 straps.
 # With one M5 strap per net across a 16.72 um SRAM and half these M6 and M7
 # wires, the grid analysis of the placed database read 20.6 mV on VDD and
 # 24.3 mV on VSS at the coefficient SRAM, M6 and M7 two thirds of it; with
 # these, 9.4 and 9.0 mV (run ir-1 in runs/).
+# pdngen cuts a core M5 strap that touches a macro halo for the height of the
+# macro row, so at some macro edges the M1 and M2 rails were fed from one end
+# only, over up to 10.9 um. A leaf clock buffer at such a rail end read 21.7 mV
+# on VDD in route-6, 79% of it in the rail. Core straps every 5.4 um keep every
+# one-sided rail under 5.5 um (ir-2 in runs/).
 # M6 and M7 straps are minimum-width wires on free tracks, because a wider
 # strap does not fit between two reserved tracks. pdngen can neither place them
 # on tracks next to an obstruction nor via them, so flow/pdn_straps.tcl draws
@@ -28,7 +33,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.216 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.216 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
