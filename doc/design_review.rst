@@ -250,3 +250,123 @@ requirements and the plan. Each finding and what became of it:
      - low
      - It holds for every gate, including the 14 kept leaf gates.
      - Flow check of the placed design; scan shift simulation.
+
+Closure plan review
+-------------------
+
+After the first full pass (``route-6``) the plan gained its sections on size
+and closure. A reviewer who had no part in them checked them against the
+requirements and the plan. Each finding and what became of it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-28
+     - One hold cell at each SRAM input misses at FF. With about 38 ps of
+       clock-to-output from an SDFH flop and 15 ps from a BUFx2 against 50 ps
+       of SRAM hold and 8 ps of uncertainty, the slack is the SRAM's FF clock
+       lead less about 5 ps, and the lead falls by 14 to 16 ps from SS to FF.
+       The lead is also taken against the mean of all driving registers, while
+       hold is per launching register.
+     - high
+     - The hold delay at SRAM inputs is budgeted from the FF figures per
+       launching register; the 0 to 40 ps window at SS bounds skew only
+       (specification, Clocks).
+     - Open: FF hold at every SRAM input on the routed layout, with the count
+       of cells an input, in the next routed run.
+   * - DR-29
+     - Clock figures at the tree stage read 170 to 216 ps above the routed
+       ones, and unevenly by sink, so SRAM taps set there land 45 ps or more
+       off and the skew budget cannot be judged.
+     - high
+     - Insertion, skew and SRAM leads are judged after global route and
+       accepted only on the routed layout at SS and FF; the SRAM taps are set
+       again after global route.
+     - The clock report after global route in each run record from
+       ``cts-8``; the routed figures in the next routed run.
+   * - DR-30
+     - Placement regions are fences. Cells added after the floorplan (about
+       16,400 tree, hold and SRAM input cells in ``route-6``) and the root
+       gates in the top belong to no group, so the detailed placer would push
+       a domain's tree buffers to its edges and leave the pilot macros' input
+       cells no rows near their pins.
+     - high
+     - The regions only set where each unit's cells start global placement,
+       and the placer keeps that start; no region exists when cells are
+       legalized or added. The estimate banks' pin edges keep rows outside
+       the regions, and the writer and the egress belong to none
+       (specification, Floorplan).
+     - ``place-8``: the placement picture by unit and the domains' register
+       boxes.
+   * - DR-31
+     - The trunk share cannot be judged before detailed routing: the rule
+       report reads global-route guides without pin access, and a shorter
+       trunk keeps the same M1 to M4 wiring per pin, so its share falls.
+     - medium
+     - The share is accepted only on a detailed route, with the trunk nets and
+       their segments below M5 listed; trunk cells are few and strong.
+     - Open: the rule report of the next routed run.
+
+Egress output stage review
+--------------------------
+
+The egress output buffer was changed after the first full pass (specification,
+RTL freeze). A reviewer who saw only the specification's Egress section, the
+interface notes and the change walked through transfers with the queue empty,
+partly full and full, back-pressure held for many cycles, a header behind
+queued words, blocks with no estimated port and a reset within a block, and
+ran a random simulation of 200,000 cycles for five seeds against the earlier
+RTL with the same word counts. No functional failure was found. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-32
+     - ``m_axis_tready`` still drives the load of the 257 output flops, a high
+       fanout from a port with 516 ps left inside the block.
+     - medium
+     - None in the RTL; the flow buffers the enable.
+     - Open: sign-off setup of the next routed run.
+   * - DR-33
+     - The macro read data passes the bypass multiplexer and the output
+       register's hold multiplexer, about as deep as the old shift path.
+     - low
+     - None.
+     - Open: sign-off setup of the next routed run.
+   * - DR-34
+     - Every push writes a queue entry, also a word that goes straight to the
+       output register, so streaming writes 257 flops a word more than needed.
+     - low
+     - None: the write enable stays free of the port's ready. The idle power
+       is unchanged, since the egress is gated when idle.
+     - Sign-off ``power`` and the project's idle to full-load ratio.
+   * - DR-35
+     - Only the read credit keeps a push out of a full queue; nothing in the
+       RTL checks it.
+     - low
+     - None in the RTL.
+     - Bench run ``stalls`` (all four words held for 9,288 cycles).
+   * - DR-36
+     - Pointer, count and held-word widths are fixed at two and three bits,
+       so another ``ENTRIES`` would fail silently.
+     - low
+     - None: the depth is fixed by the specification.
+     - None.
+   * - DR-37
+     - The specification did not say that the output register counts among
+       the four words.
+     - low
+     - The Egress section says so.
+     - None (text).

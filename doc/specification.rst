@@ -327,9 +327,13 @@ For each filtered block the egress sends one header word and then the
 estimates, by estimated port slot, RB and word, with ``m_axis_tlast`` on the
 last word. A block with no estimated port sends its header alone, with
 ``tlast``. The egress issues a bank read only while its output buffer has a
-free entry for every read in flight. The buffer has four entries of 256 bits,
+free entry for every read in flight. The buffer holds four words of 256 bits,
 which covers the read round trip, because a macro's read data does not survive
-its next access.
+its next access. One of them is the output register on the port, and the other
+three form a queue behind it, addressed by read and write pointers. A word goes
+straight into the output register when the queue is empty and the register is
+free. ``m_axis_tready`` drives only the output register's load and the queue's
+read pointer, so no stored word moves on a transfer.
 
 Packets
 -------
@@ -482,24 +486,98 @@ synchronizers are bypassed. Both clocks are timed at 10 ns. ``scan_out`` is
 tied low in the RTL and driven by the last flop of its chain once the chains
 are stitched.
 
-The flops of each domain are cut into equal-count stripes from west to east,
-one a chain, and each stripe is walked in a serpentine of 4.32 um bands from
-the north edge, where the scan pins sit. A synchronizer's first stage is
-always followed in its chain by its own second stage, so it feeds no other
-flop and never ends a chain. The chains hold 1,325 or 1,326 flops on
-``clk_core`` and 531 or 532 on ``clk_fft``.
+The flops of each clock are taken gated domain by gated domain, the domains
+from west to east by their mean x and each domain's flops from west to east,
+and cut into chains of equal count. Consecutive flops then share a root gate
+except where a chain passes from one domain to the next, two to four times
+in each ``clk_core`` chain, so that shift hold does not depend on the skew
+between gated subtrees. Each chain's part in a domain is walked in a
+serpentine of 4.32 um bands from the north edge, where the scan pins sit.
+The first and last flop of every ``clk_core`` chain are egress flops, the
+nearest to the chain's pins, because ``scan_in`` and ``scan_out`` carry port
+budgets in every mode and their registers are held to the mean arrival of
+the port registers, most of which are the egress output stage. A
+synchronizer's first stage is always followed in its chain by its own second
+stage, so it feeds no other flop and never ends a chain. The chains hold
+1,325 or 1,326 flops on ``clk_core`` and 531 or 532 on ``clk_fft``.
 
 ``s_axis_tready`` is masked by the FFT reset synchronizer's output without the
 test bypass (``reset_functional``). The stage is set asynchronously by the
 pin, so ``s_axis_tready`` still falls at once on an FFT reset in both modes,
 and in ``shift`` the port has no combinational path from ``fft_rst_n``.
 
+Size
+----
+
+The requirements estimated about 50,000 cells. Synthesis of the frozen RTL
+gives 158,971 cells, of which 143,825 are logic cells (buffers aside), because
+the detector with its square sums and the two lanes are far larger than that
+estimate. One lane would save about 21,000 cells but would miss the carrier
+budget, so ``LANES`` stays 2. The locked configuration holds a ceiling of
+100,000 cells, and the size check allows 1.5 times that, 150,000 logic cells.
+Any later change to the RTL must stay under it, and every synthesis reports
+the count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - logic cells
+     - cell area (um^2)
+   * - ``port_detector``
+     - 55,850
+     - 51,733
+     - 7,209
+   * - ``mmse_lane``, each of 2
+     - 23,875
+     - 21,400
+     - 2,962
+   * - ``lane_sequencer``
+     - 16,236
+     - 14,246
+     - 2,189
+   * - ``despreader``
+     - 12,282
+     - 11,052
+     - 1,456
+   * - ``estimate_writer``
+     - 7,669
+     - 6,775
+     - 999
+   * - ``delay_spread``
+     - 6,629
+     - 6,066
+     - 796
+   * - ``egress``
+     - 6,610
+     - 5,732
+     - 854
+   * - ``ingress_fifo``
+     - 3,635
+     - 3,428
+     - 553
+   * - ``packet_parser``
+     - 2,265
+     - 1,976
+     - 309
+   * - total
+     - 158,971
+     - 143,825
+     - 20,293
+
+The counts come from the synthesized netlist of the RTL of ``a821ac6``; the
+logic-cell total is the sign-off size check's.
+
 Floorplan
 ---------
 
-The outline is a 1.2:1 rectangle. The core follows from 52% utilization,
-counted as standard-cell plus macro area over core area at floorplan. The
-macros take 22,737 um^2:
+The outline is a 1.2:1 rectangle of 318.816 x 265.68 um (84,703 um^2), with a
+2.16 um margin around the core. It was set by 52% utilization (standard-cell
+plus macro area over core area at floorplan) on the frozen netlist, and the
+floorplan keeps it from then on (``FLOORPLAN_DIE_UM``) instead of sizing the
+core from each netlist's cell area. The locked limits hold the die at most
+85,300 um^2. The macros take 22,737 um^2:
 
 .. list-table::
    :header-rows: 1
@@ -521,40 +599,88 @@ macros take 22,737 um^2:
      - 1
      - 361.2
 
-With about 8,000 um^2 of cells the first core is about 266 x 222 um. The
-column positions below are redone, keeping their order, once synthesis gives
-the cell area; the floorplan script computes them from the LEF sizes.
+The macro columns keep their order from west to east, and the logic columns
+between them are sized for the units they hold. The detector with its square
+sums (7,200 um^2 with the delay-spread unit's 800) no longer fits the despread
+channel between the pilot columns, so it takes the west column, and the
+channel holds the despreader beside the pilot banks' pins.
 
 .. list-table::
    :header-rows: 1
 
    * - x (um)
      - contents
-   * - 0 to 35
-     - ``ingress_fifo``, ``packet_parser``, ``s_axis_`` pins centred on the west edge
-   * - 35.00 to 51.72
+   * - 2.16 to 72.25
+     - west column: ``ingress_fifo`` and ``packet_parser`` beside the
+       ``s_axis_`` pins at mid-height, the detector and ``delay_spread``
+       around them
+   * - 72.25 to 88.97
      - pilot column W, P0 and P1, MY (pins east)
-   * - 51.72 to 74.00
-     - despread channel: despreader, detector, delay spread, pilot arbiters
-   * - 74.00 to 90.72
+   * - 88.97 to 113.02
+     - despread channel: despreader
+   * - 113.02 to 129.74
      - pilot column E, P2 and P3, R0 (pins west)
-   * - 90.72 to 123.97
+   * - 129.76 to 163.01
      - estimate column A, E0 and E1, MY (pins east), back to back with column E
-   * - 123.97 to 184.00
-     - lane region: lanes, sequencer, writer, egress read mux for E0 to E3, coefficient SRAM at the north edge
-   * - 184.00 to 217.25
+   * - 163.01 to 236.14
+     - lane column: lane 0 north, lane 1 south, the sequencer between them,
+       the coefficient SRAM at the north edge, the writer and the egress read
+       multiplexer for E0 to E3 along the estimate pins
+   * - 236.14 to 269.39
      - estimate column B, E2 and E3, R0 (pins west)
-   * - 217.25 to 250.50
+   * - 269.41 to 302.66
      - estimate column C, E4 and E5, MY (pins east), back to back with column B
-   * - 250.50 to 266
+   * - 302.66 to 316.66
      - ``egress``, ``m_axis_`` pins along the east edge
 
 Every macro column has one macro flush with the north core edge and one with
-the south edge, which leaves a band of about 54 um at mid-height for the
-west-to-east data path. Macros keep R0 or MY, so their pins, all on one
-vertical edge on M4, face the logic that uses them. ``core_clk`` and
+the south edge, which leaves a band of 89 um at mid-height (y 88.3 to 177.4)
+for the west-to-east data path. Macros keep R0 or MY, so their pins, all on
+one vertical edge on M4, face the logic that uses them. ``core_clk`` and
 ``core_rst_n`` sit on the south edge, scan pins on the north edge, and
 ``fft_clk`` and ``fft_rst_n`` on the west edge.
+
+Each root-gated clock domain starts global placement in a region of its own
+along the data flow (``flow/regions.tcl``), so that its registers stay compact
+and its subtree stays shallow. A domain that spans the die is the main source
+of tree depth and skew: in the first full pass the sequencer's registers
+spread over 287 x 242 um and its subtree was eight levels deep. The
+placer's own regions are fences that keep every cell of no group out, and this
+placer misjudges their free area, so the regions only set where each unit's
+cells start, and placement runs without its quadratic start. Legalization,
+the tree, repair and hold cells then place freely, and the estimate banks'
+pin edges keep 4 um of rows outside every region. The writer, the egress and
+its read multiplexer belong to no region, so they settle along the estimate
+banks and the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - units
+     - box (um)
+   * - ingress
+     - ``ingress_fifo``, ``packet_parser``
+     - x 2.2 to 36.2, y 100.3 to 165.3
+   * - detector
+     - ``port_detector`` and its gate
+     - the west column around the ingress box, and the band under pilot
+       column W (x 70.1 to 91.1, y 88.3 to 177.4)
+   * - delay spread
+     - ``delay_spread``, in the detector's clock domain
+     - x 36.2 to 70.1, y 100.3 to 165.3, between the detector and the
+       despreader, because its correlation loop passes through the
+       detector's slot multiplexers
+   * - despreader
+     - ``despreader`` and its gate
+     - x 91.1 to 110.9, full height
+   * - sequencer
+     - ``lane_sequencer`` and its gate
+     - the band under pilot column E and estimate column A (x 110.9 to
+       165.2, y 88.3 to 177.4), and x 169.2 to 230.0, y 117.8 to 147.8
+   * - lane 0, lane 1
+     - each ``mmse_lane`` with its gate
+     - x 169.2 to 230.0, y 147.8 to 263.5 and y 2.2 to 117.8
 
 Power grid
 ----------
@@ -573,6 +699,20 @@ net are the feed points of the drop analysis. The limit is 2% of 0.63 V
 (12.6 mV) per rail at SS, with 4 mW for each 256x128 macro, 7 mW for each
 256x256 and 1.5 mW for the 128x64 (59.5 mW in all), and it is the block's own
 drop from those feed points.
+
+The M5 straps, 0.216 um wide, repeat every 5.4 um over the cells and over each
+SRAM. pdngen cuts a core strap that touches a macro halo for the height of the
+macro row, so at a macro edge the M1 and M2 rails can be fed from one end only.
+With straps every 10.8 um those one-sided rails reached 10.9 um, and in
+``route-6`` a BUFx16f leaf clock buffer at such a rail end (about 56 uA) read
+21.7 mV on VDD, 79% of it in the rail. The feed points, the layer and via
+resistances and the M2 to M5 via stacks were not the cause: an analysis that
+reproduced sign-off's figure put 5% in the stack, 4% in the M5 strap and 13% in
+M6, M7 and their vias. The 1.5% of the earlier grid trial came from a lighter
+load, a placed design without the clock tree. With straps every 5.4 um no
+one-sided rail is longer than 5.5 um, and the same analysis on the ``route-6``
+layout with the added straps read 9.9 mV on VDD and 9.7 mV on VSS (run
+``ir-2``).
 
 Product rules
 -------------
@@ -691,6 +831,12 @@ Changes after the freeze:
      - The sign-off register comparison of ``route-4`` found no partner in
        the netlist for the constant register bit, and the noise term that
        reads it could not be paired either.
+   * - ``egress``: a registered output stage with a pointer-addressed queue
+       of three words behind it, in place of a four-entry shift buffer
+     - Sign-off timing of ``route-6`` missed setup at SS by 5.3 ps from
+       ``m_axis_tready`` into 9 buffer entries, because every entry shifted on
+       a transfer and the port reached all 1,032 entry registers. It now
+       reaches 264 (the output stage and the pointers).
 
 The same report's other mismatches, 676 registers in the sequencer's prefetch
 and window registers among others, came from synthesis. Yosys merged the

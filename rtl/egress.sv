@@ -26,7 +26,8 @@ module egress
   input  logic                m_axis_tready
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 4;        // output register included
+  localparam int QUEUE_ENTRIES = ENTRIES - 1;
 
   // Block being read
   logic                 active;
@@ -47,18 +48,25 @@ module egress
   logic [5:0]           arriving_banks;
   logic                 arriving_last;
 
-  // Output buffer, entry 0 on the port
-  logic [ENTRIES-1:0]   entry_valid;     // thermometer code
-  logic [ENTRIES-1:0][255:0] entry_data;
-  logic [ENTRIES-1:0]   entry_last;
+  // Output buffer: a queue behind the output register
+  logic [QUEUE_ENTRIES-1:0][255:0] entry_data;
+  logic [QUEUE_ENTRIES-1:0]   entry_last;
+  logic [1:0]           write_pointer;
+  logic [1:0]           read_pointer;
+  logic [1:0]           entries_queued;
+  logic                 queue_empty;
   logic [2:0]           entries_held;
   logic [2:0]           entries_promised;
-  logic                 pop;
-  logic [ENTRIES-1:0]   fill;            // first free entry
-  logic [ENTRIES-1:0]   fill_after_pop;  // last full entry, free after the shift
   logic                 push;
+  logic                 push_queued;     // not taken by the output register
   logic [255:0]         push_data;
   logic                 push_last;
+  logic                 pop;             // queue head into the output register
+  logic                 output_valid;
+  logic [255:0]         output_data;
+  logic                 output_last;
+  logic                 output_open;     // empty or sending
+  logic                 output_load;
   logic [255:0]         header;
   logic [4*MAX_PORTS-1:0] slot_ports;
   logic [2*MAX_PORTS-1:0] slot_sets;
@@ -98,7 +106,7 @@ module egress
   // BLOCK ACCEPTANCE
 
   // The header enters the buffer at once, so it waits for the previous block's reads to land.
-  assign in_ready = !active && !granted_valid && !arriving_valid && !entry_valid[ENTRIES-1];
+  assign in_ready = !active && !granted_valid && !arriving_valid && entries_queued != 2'(QUEUE_ENTRIES);
   assign accept   = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
@@ -112,8 +120,7 @@ module egress
   // READ SEQUENCE
 
   // A read is issued only when a buffer entry is free for it and for every read in flight.
-  assign entries_held     = 3'(entry_valid[0]) + 3'(entry_valid[1]) + 3'(entry_valid[2])
-                            + 3'(entry_valid[3]);
+  assign entries_held     = 3'(output_valid) + 3'(entries_queued);
   assign entries_promised = entries_held + 3'(granted_valid) + 3'(arriving_valid);
 
   assign read_request = active && entries_promised < 3'(ENTRIES);
@@ -189,60 +196,70 @@ module egress
 
   assign push      = arriving_valid || accept;
   assign push_last = arriving_valid ? arriving_last : in_detection.count == 4'd0;
-  assign pop       = entry_valid[0] && m_axis_tready;
+
+  // m_axis_tready reaches only the output register's enable and the queue pointers, to keep the
+  // port off the 256-bit entries. A word goes straight to the output register when the queue is
+  // empty and the register is free.
+  assign queue_empty = entries_queued == 2'd0;
+  assign output_open = !output_valid || m_axis_tready;
+  assign output_load = output_open && (push || !queue_empty);
+  assign pop         = output_open && !queue_empty;
+  assign push_queued = push && !(output_open && queue_empty);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= '0;
-    end else if (push && !pop) begin
-      entry_valid <= {entry_valid[ENTRIES-2:0], 1'b1};
-    end else if (pop && !push) begin
-      entry_valid <= {1'b0, entry_valid[ENTRIES-1:1]};
+      write_pointer  <= '0;
+      read_pointer   <= '0;
+      entries_queued <= '0;
+    end else begin
+      if (push_queued) begin
+        write_pointer <= write_pointer == 2'(QUEUE_ENTRIES-1) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == 2'(QUEUE_ENTRIES-1) ? 2'd0 : read_pointer + 2'd1;
+      end
+      entries_queued <= entries_queued + 2'(push_queued) - 2'(pop);
     end
   end
 
-  // A pop shifts the buffer toward the port; a new word fills the first free entry.
-  assign fill_after_pop = entry_valid & ~{1'b0, entry_valid[ENTRIES-1:1]};
-  assign fill           = ~entry_valid & {entry_valid[ENTRIES-2:0], 1'b1};
-
-  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-    logic take_push;
-
-    assign take_push = push && (pop ? fill_after_pop[entry] : fill[entry]);
-
-    if (entry < ENTRIES-1) begin : g_shift
-      always_ff @(posedge clk) begin
-        if (take_push) begin
-          entry_data[entry] <= push_data;
-          entry_last[entry] <= push_last;
-        end else if (pop) begin
-          entry_data[entry] <= entry_data[entry+1];
-          entry_last[entry] <= entry_last[entry+1];
-        end
-        if (reset) begin
-          entry_last[entry] <= 1'b0;
-        end
-      end
-    end else begin : g_top
-      always_ff @(posedge clk) begin
-        if (take_push) begin
-          entry_data[entry] <= push_data;
-          entry_last[entry] <= push_last;
-        end
-        if (reset) begin
-          entry_last[entry] <= 1'b0;
-        end
+  // The entry at the write pointer is free, so every push writes it, also one that the output
+  // register takes. Only the pointer then depends on m_axis_tready.
+  for (genvar entry = 0; entry < QUEUE_ENTRIES; entry++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && write_pointer == 2'(entry)) begin
+        entry_data[entry] <= push_data;
+        entry_last[entry] <= push_last;
       end
     end
   end
 
-  assign m_axis_tvalid = entry_valid[0];
-  assign m_axis_tdata  = entry_data[0];
-  assign m_axis_tlast  = entry_last[0];  // reset so that no control output is unknown
+  // OUTPUT REGISTER
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      output_valid <= 1'b0;
+    end else if (output_open) begin
+      output_valid <= push || !queue_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (output_load) begin
+      output_data <= queue_empty ? push_data : entry_data[read_pointer];
+      output_last <= queue_empty ? push_last : entry_last[read_pointer];
+    end
+    if (reset) begin
+      output_last <= 1'b0;
+    end
+  end
+
+  assign m_axis_tvalid = output_valid;
+  assign m_axis_tdata  = output_data;
+  assign m_axis_tlast  = output_last;  // reset so that no control output is unknown
 
   // UNIT STATE
 
-  assign busy         = active || granted_valid || arriving_valid || entry_valid[0];
+  assign busy         = active || granted_valid || arriving_valid || output_valid;
   assign clock_enable = in_valid || busy;
 
 endmodule
