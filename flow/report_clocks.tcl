@@ -97,6 +97,12 @@ if {[catch {
   } elseif {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    # Extraction alone leaves the timer without the wires; they count only
+    # once written and read back as SPEF (the earlier report read 432.7 ps
+    # for 643.1 ps on route-6 that way).
+    set spef [file join $::env(RESULTS_DIR) clocks_[file rootname [file tail $::env(REPORT_DB)]]_$analysis_corner.spef]
+    write_spef $spef
+    read_spef $spef
     set parasitics "extracted from the detailed routing"
   } elseif {[info exists ::env(REPORT_ESTIMATE)] && $::env(REPORT_ESTIMATE) eq "placement"} {
     # Development only: no routing yet, so wires are estimated from placement
