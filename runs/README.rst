@@ -247,12 +247,42 @@ views and are estimates.
      - not run
      - not run
      - not measured
+   * - ``place-8``
+     - flow of ``bbdf99f`` without its placement wrapper, RTL of ``a821ac6``
+     - detailed placement, units started in regions but moved to the core
+       centre by the flow's global placement
+     - +0.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ``place-9``
+     - flow of ``bbdf99f`` with the delay spread in the detector's region,
+       RTL of ``bc27aae``
+     - detailed placement, units kept in their regions
+     - -71.7 (300 endpoints, all in ``u_delay_spread``)
+     - -7.4
+     - not run
+     - not run
+     - not run
+     - not measured
+   * - ``place-10``
+     - ``bbdf99f`` flow and ``bc27aae`` RTL
+     - detailed placement, delay spread started beside the detector
+     - -0.1 (one endpoint)
+     - -0.0001
+     - not run
+     - not run
+     - not run
+     - 21,696 (54% with macros)
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,
 route-3), cts-3.rst (place-5, cts-3, grt-3 and the tree trials),
 route-4.rst, route-5.rst (place-6 to route-5), ir-1.rst (grid trial),
-route-6.rst (place-7 to route-6), cts-6.rst (tree trial) and
+route-6.rst (place-7 to route-6), cts-6.rst (tree trial), ir-2.rst (cause
+of the drop of route-6), place-8.rst (place-8 to place-10) and
 mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
 own mode (both test inputs free); grt-2 timing uses global-route
 estimates.

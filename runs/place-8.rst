@@ -83,7 +83,11 @@ Attempts
    ``u_delay_spread``, against the 47 ps allowed before routing.
 4. **Delay spread beside the detector (``place-10``).** The delay-spread
    unit starts in a box of its own east of the ingress box, between the
-   detector and the despreader.
+   detector and the despreader. It still settled south of the detector and
+   in the channel south of P1, but nearer the detector's slot multiplexers:
+   placed setup read -238.3 ps before repair (707 endpoints) and +0.1 ps
+   after it, and -0.1 ps (one endpoint) in the stage's own report after the
+   last legalization, within the 47 ps allowed before routing.
 
 A trial with a flow-only fanout limit of 32 before placement repair was
 stopped in ``place-9``: repair split 1,325 nets into chains of BUFx2
@@ -133,11 +137,59 @@ The detector's box shrank from 237 x 142 um to 103 x 196 um, lane 1's from
 the estimate writer, whose registers sit at the pins of all six estimate
 banks.
 
+Domains in ``place-10``
+-----------------------
+
+``3_place.odb``, after detailed placement and repair (picture:
+runs/placed.png, cells coloured by unit, macros named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - root gate
+     - registers
+     - box, 5th to 95th percentile (um)
+     - centroid (um)
+     - gate from centroid (um)
+   * - detector (with the delay spread)
+     - 8,302
+     - x 7 to 130, y 35 to 230
+     - 52.0, 130.5
+     - 50.4
+   * - sequencer (with the writer)
+     - 4,704
+     - x 125 to 311, y 53 to 245
+     - 184.2, 143.4
+     - 111.1
+   * - despreader
+     - 1,465
+     - x 51 to 122, y 135 to 195
+     - 87.5, 165.5
+     - 29.0
+   * - lane 0
+     - 1,161
+     - x 208 to 275, y 152 to 204
+     - 234.7, 172.0
+     - 77.1
+   * - lane 1
+     - 1,161
+     - x 196 to 271, y 44 to 104
+     - 221.5, 81.1
+     - 119.1
+   * - egress
+     - 1,074
+     - x 263 to 315, y 151 to 206
+     - 295.0, 171.9
+     - 25.9
+
+The cells take 21,696 um^2 (54% of the core with the macros). The root
+gates are not yet at their domains' centroids; the tree stage places them.
+
 Scan chains
 -----------
 
 The chains are now cut gated domain by gated domain (specification, Test).
-In ``place-9`` the 14 ``clk_core`` chains change gated domain two to four
+In ``place-10`` the 14 ``clk_core`` chains change gated domain two to four
 times each, and the two ``clk_fft`` chains never. Every ``clk_core`` chain
 begins and ends on an egress flop, so that the chain ends sit with the
 egress output registers on which the port registers' mean arrival rests.
