@@ -70,9 +70,19 @@ def write_copies(spec, work, fault, source_path):
     (work / "mutant.sv").write_text(mutant)
 
 
+def library(spec):
+    # Modules that the copied module instantiates, shared by both copies
+    paths = [ROOT / name for name in getattr(spec, "LIBRARY", [])]
+    missing = [str(path) for path in paths if not path.is_file()]
+    if missing:
+        raise BuildError(f"library files are missing: {missing}")
+    return " ".join(str(path) for path in paths)
+
+
 def write_pair(spec, work):
     top = f"{spec.NAME}_original"
-    yosys(f"read_slang --top {top} {PACKAGE} original.sv; write_json ports.json", work, "ports.log")
+    yosys(f"read_slang --top {top} {PACKAGE} {library(spec)} original.sv; write_json ports.json", work,
+          "ports.log")
     ports = json.loads((work / "ports.json").read_text())["modules"][top]["ports"]
 
     declarations = []
@@ -98,11 +108,86 @@ def write_pair(spec, work):
 
 
 def flatten(spec, work):
-    # Registers come out as ports named after their instance path, for the check to compare.
-    yosys(f"read_slang --top {spec.NAME}_pair {PACKAGE} original.sv mutant.sv pair.sv; "
-          "proc; flatten; memory -nomap; memory_map; opt_clean; expose -dff; "
+    # Registers come out as ports named after their instance path, for the check to
+    # compare; so do the wires that the proof's file names, in both copies.
+    wires = " ".join(f"w:u_{copy}.{wire}" for wire in getattr(spec, "WIRES", []) for copy in ("original", "mutant"))
+    expose = f"expose {wires}; " if wires else ""
+    shared = getattr(spec, "SHARED", [])
+    # Undefined bits, such as a bit selected beyond a vector's end, are free in
+    # each copy apart; a proof may have them read 0 in both instead.
+    zero = "setundef -zero; " if getattr(spec, "UNDEFINED_ZERO", False) else ""
+    read = (f"read_slang --top {spec.NAME}_pair {PACKAGE} {library(spec)} original.sv mutant.sv pair.sv; "
+            f"proc; flatten; memory -nomap; memory_map; opt_clean; {zero}")
+    if shared:
+        yosys(f"{read}write_json whole.json", work, "whole.log")
+        check_shared(spec, work, json.loads((work / "whole.json").read_text())["modules"][f"{spec.NAME}_pair"])
+    # The mutant reads the original's copy of each shared signal, and its own
+    # logic for it goes. Registers are ports by then, so that none of the
+    # mutant's is lost with the logic that read it.
+    connect = "".join(f"connect -nomap -set u_mutant.{name} u_original.{name}; " for name in shared)
+    connect = f"cd {spec.NAME}_pair; {connect}cd; opt_clean; check -assert; " if shared else ""
+    yosys(f"{read}{expose}expose -dff; {connect}"
           f"rename {spec.NAME}_pair {spec.NAME}_flat; write_rtlil flat.il; write_json flat.json",
           work, "flatten.log")
+    ports = json.loads((work / "flat.json").read_text())["modules"][f"{spec.NAME}_flat"]["ports"]
+    lost = [wire for wire in getattr(spec, "WIRES", []) if f"u_original.{wire}" not in ports]
+    if lost:
+        raise BuildError(f"wires not found to expose: {lost}")
+
+
+def check_shared(spec, work, module):
+    """A signal may be shared when its fan-in in the mutant holds no line that the
+    mutation changed and reaches only inputs, shared signals and registers that
+    the check compares in every cycle; the two copies then hold it equal anyway."""
+    original = (work / "original.sv").read_text().splitlines()
+    mutant = (work / "mutant.sv").read_text().splitlines()
+    if len(original) != len(mutant):
+        raise BuildError("the mutation changes the line count, so its lines cannot be told apart")
+    changed = {index + 1 for index, (old, new) in enumerate(zip(original, mutant)) if old != new}
+
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            names.setdefault(bit, set()).add(name)
+    drivers = {}
+    for name, cell in module["cells"].items():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
+
+    shared = set(getattr(spec, "SHARED", []))
+    for signal in shared:
+        net = module["netnames"].get(f"u_mutant.{signal}")
+        if net is None:
+            raise BuildError(f"shared signal {signal} is not found in the mutant")
+        waiting = [bit for bit in net["bits"] if isinstance(bit, int)]
+        seen = set()
+        while waiting:
+            bit = waiting.pop()
+            if bit in seen or bit not in drivers:
+                continue
+            seen.add(bit)
+            cell = module["cells"][drivers[bit]]
+            for line in re.findall(r"mutant\.sv:(\d+)\.", cell["attributes"].get("src", "")):
+                if int(line) in changed:
+                    raise BuildError(f"shared signal {signal} depends on line {line}, which the mutation changes")
+            if "dff" in cell["type"] and f"u_mutant.{signal}" not in names[bit]:
+                held = {name.split(".", 1)[1] for name in names[bit] if name.startswith("u_mutant.")}
+                if not held:
+                    raise BuildError(f"shared signal {signal} depends on an unnamed register")
+                if held & shared:
+                    continue
+                exact = getattr(spec, "EXACT", {})
+                for register in held & set(spec.DIFFER):
+                    index = module["netnames"][f"u_mutant.{register}"]["bits"].index(bit)
+                    if index not in exact.get(register, ()):
+                        raise BuildError(f"shared signal {signal} depends on bit {index} of {register},"
+                                         " which may differ")
+                continue
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input":
+                    waiting.extend(bit for bit in bits if isinstance(bit, int))
 
 
 # CHECK
@@ -133,7 +218,7 @@ def write_check(spec, work, minimum, outputs_only):
             return [asserted(prefix, conditions[0])]
         return [asserted(f"{prefix}_{index}", condition) for index, condition in enumerate(conditions)]
 
-    lines = [f"module {spec.NAME}_check ("]
+    lines = ["`default_nettype none", f"module {spec.NAME}_check ("]
     lines.append(",\n".join(f"  input wire [{width[name] - 1}:0] {name}" for name in inputs))
     lines.append(");")
     for name in flat:
@@ -166,7 +251,9 @@ def write_check(spec, work, minimum, outputs_only):
 """)
     lines.extend(named(line) for line in spec.EXTRA)
 
-    registers = sorted({name.split(".", 1)[1] for name in flat if name.startswith("u_original.")})
+    # A shared register is one register of both copies, so it is not compared.
+    registers = sorted({name.split(".", 1)[1] for name in flat if name.startswith("u_original.")}
+                       - set(getattr(spec, "SHARED", [])))
     lines.append("")
     lines.append("  initial begin")
     for register in registers:
@@ -183,6 +270,11 @@ def write_check(spec, work, minimum, outputs_only):
         for register in registers:
             conditions = spec.DIFFER.get(register, [f"M{{{register}}} == O{{{register}}}"])
             lines.extend(each(f"register_{label(register)}", conditions))
+        # Bits of a register that may differ elsewhere, which a shared signal reads
+        for register, bits in getattr(spec, "EXACT", {}).items():
+            mutant = ", ".join(f"M{{{register}}}[{bit}]" for bit in bits)
+            original = ", ".join(f"O{{{register}}}[{bit}]" for bit in bits)
+            lines.append(asserted(f"exact_{label(register)}", f"{{{mutant}}} == {{{original}}}"))
     outputs = sorted(name[len("original_"):] for name in flat if name.startswith("original_"))
     for output in outputs:
         conditions = spec.OUTPUTS.get(output, [f"Q{{{output}}} == P{{{output}}}"])
@@ -273,7 +365,7 @@ def prove(work, timeout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("name", help="proof: divider_hold, issued_reset, arriving_reset or buffer_select")
+    parser.add_argument("name", help="proof: a file NAME.py beside this script, such as divider_hold")
     parser.add_argument("work", type=Path, help="folder for the copies, the check and the solver run")
     parser.add_argument("--fault", action="store_true", help="add the proof's observable fault to the mutant")
     parser.add_argument("--minimum", type=int, help="shortest reset in cycles, in place of the proof's own")
@@ -283,6 +375,8 @@ def main():
     parser.add_argument("--solver", help="smtbmc solver, in place of the proof's own")
     parser.add_argument("--timeout", type=int, help="seconds, in place of the proof's own")
     parser.add_argument("--source", type=Path, help="RTL file to copy, in place of the one under rtl/")
+    parser.add_argument("--no-assume", action="store_true", help="leave out the proof's assumptions on its inputs")
+    parser.add_argument("--share", action="append", default=[], help="one more signal to share")
     arguments = parser.parse_args()
 
     work = arguments.work.resolve()
@@ -291,6 +385,9 @@ def main():
 
     try:
         spec = load(arguments.name)
+        if arguments.no_assume:
+            spec.ASSUME = []
+        spec.SHARED = list(getattr(spec, "SHARED", [])) + arguments.share
         minimum = arguments.minimum or spec.MINIMUM
         if not 1 <= minimum <= 8:
             raise BuildError(f"shortest reset {minimum} is outside 1 to 8")

@@ -1,16 +1,14 @@
 #!/usr/bin/env bash
-# Proves that four surviving mutants change no output that the block uses.
+# Proves that the surviving mutants change no output that the block uses.
 set -uo pipefail
-# Paths given on the command line are taken from the caller's directory.
-arguments=()
-for argument in "$@"; do
-  arguments+=("$(realpath -m "$argument")")
-done
-set -- "${arguments[@]}"
+# A folder given on the command line is taken from the caller's directory.
+out=build/mutants-proofs
+if [ $# -ge 1 ]; then
+  out=$(realpath -m "$1")
+fi
+parallel=${2:-0}   # proofs at a time, two solvers each; 0 runs all at once
 cd "$(dirname "$0")/../.."
-
-out=${1:-build/mutants-proofs}
-proofs=(buffer_select arriving_reset issued_reset divider_hold)   # longest first
+proofs=(issued_reset buffer_select arriving_reset arriving_index leak_step divider_hold)   # longest first
 
 verdict_fail() {
   echo "FAIL $*"
@@ -26,16 +24,15 @@ yosys -q -p "help read_slang" >/dev/null 2>&1 || verdict_fail "yosys has no read
 mkdir -p "$out"
 start=$SECONDS
 
-# PROOFS, ALL AT ONCE
+# PROOFS
 # Each sby run starts two solvers, base case and induction.
-pids=()
 for proof in "${proofs[@]}"; do
+  while [ "$parallel" -gt 0 ] && [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+    wait -n || true
+  done
   python3 tests/mutants/proof.py "$proof" "$out/$proof" > "$out/$proof.log" 2>&1 &
-  pids+=($!)
 done
-for index in "${!proofs[@]}"; do
-  wait "${pids[$index]}" || true
-done
+wait
 
 # REPORT
 failed=0

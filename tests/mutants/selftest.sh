@@ -45,6 +45,19 @@ expect issued_fault FAIL output_end_valid issued_reset "$out/issued_fault" --fau
 expect arriving_fault FAIL output_out_valid arriving_reset "$out/arriving_fault" --fault
 expect select_fault FAIL output_out_valid buffer_select "$out/select_fault" --fault
 
+# OBSERVABLE NEIGHBOURS
+# Bit 0 of bank 3's arriving_index stuck at 0 moves the bank's second read to
+# the first entry, which a lane reads; D without its fresh start at a block's
+# first words carries the last block's sums into the noise floor.
+expect index_fault FAIL "register_prefetched_0_[37]" arriving_index "$out/index_fault" --fault
+expect index_fault_outputs FAIL "output_lane_pilots_[01]" arriving_index "$out/index_fault_outputs" \
+  --fault --outputs-only --mode bmc --depth 16
+expect leak_fault FAIL "register_residual_[0-9]+|register_pending_[0-9]+" leak_step "$out/leak_fault" --fault
+
+# INPUTS OUT OF PROTOCOL
+# Without the despreader's order of combine words the leak-step proof must not close.
+expect leak_unassumed UNKNOWN "" leak_step "$out/leak_unassumed" --no-assume
+
 # SHORT RESETS
 # Two-cycle resets leave stray pairs in issued. The proof must fail, and a
 # search on the outputs alone must find one that differs.
@@ -56,6 +69,12 @@ expect issued_short_outputs FAIL "output_[a-z_0-9]+" issued_reset "$out/issued_s
 # One step of induction does not close the divider proof.
 expect divider_undecided UNKNOWN "" divider_hold "$out/divider_undecided" --depth 1
 expect select_timeout TIMEOUT "" buffer_select "$out/select_timeout" --timeout 5
+
+# SHARED SIGNAL THAT MAY DIFFER
+# noise_sum reads residual, whose entries may differ between the copies.
+expect leak_share ERROR "" leak_step "$out/leak_share" --share noise_sum
+grep -q "depends on bit [0-9]* of residual, which may differ" "$out/leak_share.log" ||
+  fault "leak_share: the build did not name residual as the register that may differ"
 
 # MUTATION TEXT NOT FOUND
 changed="$out/despreader_changed.sv"
@@ -73,5 +92,5 @@ if [ "$failures" -gt 0 ]; then
   echo "SELFTEST FAIL"
   exit 1
 fi
-echo "SELFTEST PASS: observable faults, short resets, an undecided and a timed-out proof" \
-  "and a missing mutation text were all rejected"
+echo "SELFTEST PASS: observable faults, short resets, inputs out of protocol, an undecided and a timed-out" \
+  "proof, an unsafe shared signal and a missing mutation text were all rejected"
