@@ -104,6 +104,12 @@ if {[catch {
     write_spef $spef
     read_spef $spef
     set parasitics "extracted from the detailed routing"
+  } elseif {[info exists ::env(REPORT_ESTIMATE)] && $::env(REPORT_ESTIMATE) eq "global_route"} {
+    # Global route's guides in the database: the figures by which a tree is
+    # judged before detailed routing.
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -global_routing
+    set parasitics "ESTIMATED from global route, not a sign-off figure"
   } elseif {[info exists ::env(REPORT_ESTIMATE)] && $::env(REPORT_ESTIMATE) eq "placement"} {
     # Development only: no routing yet, so wires are estimated from placement
     # with the clock on M5, as the tree was built.
