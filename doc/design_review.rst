@@ -288,8 +288,9 @@ requirements and the plan. Each finding and what became of it:
      - Insertion, skew and SRAM leads are judged after global route and
        accepted only on the routed layout at SS and FF; the SRAM taps are set
        again after global route.
-     - The clock report after global route in each run record from
-       ``cts-8``; the routed figures in the next routed run.
+     - The clock report with global-route parasitics in ``grt-10``
+       (runs/place-8.rst), where two SRAM clocks set at the tree stage lead
+       by 48.3 and 54.1 ps; the routed figures are open.
    * - DR-30
      - Placement regions are fences. Cells added after the floorplan (about
        16,400 tree, hold and SRAM input cells in ``route-6``) and the root
@@ -302,8 +303,9 @@ requirements and the plan. Each finding and what became of it:
        legalized or added. The estimate banks' pin edges keep rows outside
        the regions, and the writer and the egress belong to none
        (specification, Floorplan).
-     - ``place-8``: the placement picture by unit and the domains' register
-       boxes.
+     - ``place-10``: the placement picture by unit (runs/placed.png) and
+       the domains' register boxes; the tree figures after global route in
+       ``grt-10`` (runs/place-8.rst).
    * - DR-31
      - The trunk share cannot be judged before detailed routing: the rule
        report reads global-route guides without pin access, and a shorter

@@ -185,6 +185,67 @@ runs/placed.png, cells coloured by unit, macros named):
 The cells take 21,696 um^2 (54% of the core with the macros). The root
 gates are not yet at their domains' centroids; the tree stage places them.
 
+Tree and global route on ``place-10``
+-------------------------------------
+
+``cts-10`` and ``grt-10`` ran the committed tree stage (``cts-6``'s) on
+``place-10`` at eight threads, to measure what the compact domains alone
+give. Stage times: floorplan 2.9 min, global placement 18, resize 3.3,
+detailed placement and repair 12, tree and repair 18.5, global route and
+repair 26.5. The clock figures come from ``flow/report_clocks.tcl`` with
+global-route parasitics (``REPORT_ESTIMATE=global_route``), one corner a
+session, on each build's ``5_1_grt.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure after global route
+     - ``route-6``
+     - ``grt-10``
+   * - ``clk_core`` insertion at SS, min, mean, max
+     - 473.6, 540.0, 651.7 ps
+     - 392.4, 442.5, 499.0 ps (worst at ``u_ingress_fifo/read_binary[0]``)
+   * - ``clk_core`` skew at SS, at FF
+     - 178.1 ps, 164.3 ps
+     - 106.6 ps, 79.6 ps
+   * - SRAM clocks ahead of their registers, SS
+     - -35.3 to 57.9 ps
+     - 16.1 to 54.1 ps (``u_pilot3`` 48.3, ``u_estimate5`` 54.1 over 40)
+   * - SRAM clocks ahead of their registers, FF
+     - -20.4 to 81.4 ps
+     - -1.9 to 47.6 ps
+   * - levels below the root gates (lanes, despreader, egress; detector,
+       sequencer)
+     - 4 to 5, 3; 7, 8
+     - 3, 3; 6, 6
+   * - hold cells after the tree: SRAM inputs, scan inputs, functional
+     - 4,585, 7,575, 2,825 (routed)
+     - 3,332, 2,740, 1,389
+   * - hold cells after global route (all)
+     - 14,985 (routed)
+     - 8,056 (595 added by the stage)
+   * - setup after the tree's repair, ``func``, placement parasitics
+     - -78.1 ps
+     - +9.4 ps
+   * - setup after global route and repair, flow mode
+     - -5.35 ps
+     - -14.2 ps (TNS -0.137 ns)
+   * - routing overflow
+     - none
+     - none (M2 37.6%, M3 38.0%, M5 16.2%, M6 12.2%)
+
+The compact domains take about 150 ps off the worst register and 100 ps off
+the mean, 70 ps off the skew at SS, and halve the hold cells, most of all on
+scan inputs. Insertion is
+still 150 ps over its budget. The stretch from the south-edge pin to the
+roots and the six levels below the detector's and the sequencer's gates set
+it, and ``clk_fft`` reads 251.3 ps. Skew at SS misses by 27 ps, and two SRAM
+clocks lead by more than 40 ps because the tree stage set them with
+placement parasitics (design review, DR-29). Setup after global route is
+-14.2 ps, more than the few ps a detailed route should start from. The
+trunk reads 99.24% on the guides, which does not count pin access (DR-31).
+No detailed route was started.
+
 Scan chains
 -----------
 
