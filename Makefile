@@ -31,7 +31,7 @@ ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ORFS_ROUTE = @test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install libjemalloc2 or set ROUTE_MALLOC"; exit 1; }; \
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS)
 
-.PHONY: ci platform synth floorplan place cts grt route finish eco feed-points report-product-rules report-vt report-clocks report-selftest power-ratio power-selftest views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route feed-points report-product-rules report-vt report-clocks report-selftest power-ratio power-selftest views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -51,8 +51,11 @@ place: floorplan
 	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_5_place_dp
 	$(MAKE) --no-print-directory report-timing CHECK_STAGE=3_5_place_dp REPORT_MODE=func
 
+# The tree's branches and SRAM clocks are balanced again on a global route of
+# the tree, in a session of its own, which rewrites 4_cts.odb.
 cts: platform
 	$(ORFS) cts
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_balance.tcl) RUN_LOG_NAME_STEM=4_2_clock_balance
 	$(MAKE) --no-print-directory report-timing CHECK_STAGE=4_1_cts REPORT_MODE=func
 
 grt: platform
@@ -75,6 +78,14 @@ eco: route
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && \
 		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc; \
 	fi
+
+# Routed ECO that also inserts buffers for slew and hold, with incremental
+# routing; writes 5_6_eco_grt.odb and 5_6_eco_route.odb. Not yet part of
+# finish: on route-6 its repair step fixed hold and all but two slew pins, but
+# its detailed route grew past 20 GB at four threads and has not completed.
+eco-route: platform
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_6_eco_repair ECO_ROUTE_STEP=repair
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_eco_route ECO_ROUTE_STEP=route
 
 # One ORFS target without its dependencies, to restart from a saved stage
 # (for example orfs-do-cts or orfs-do-5_2_route)

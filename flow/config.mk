@@ -76,28 +76,26 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # CLOCK TREE
-# SLVT buffers keep the insertion delay inside its budget.
+# The builder makes only the clk_fft tree (flow/cts_pre.tcl). The core clock
+# is built to its budget: a buffer at the pin, a feed to a hub, a line of
+# repeaters every CLOCK_TRUNK_SPACING um to each root gate at its registers'
+# centroid, and CLOCK_LEVELS levels below each gate with leaves of at most
+# CLOCK_LEAF_SIZE registers. Delay cells of about CLOCK_DELAY_STEP ps bring
+# each branch to its latest sibling and each SRAM clock SRAM_CLOCK_LEAD ps
+# ahead of its registers, at the tree stage and again after a global route of
+# the tree (flow/clock_balance.tcl).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-# Tree buffers are kept off the macros. Clusters of up to 30 registers within
-# 60 um take a third of the tree buffers and a level off the gated subtrees.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
-	-repair_clock_nets -obstruction_aware -buf_list {$(CTS_BUF_LIST)}
+	-obstruction_aware -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The pin-to-root stretch is rebuilt from the better of these sizes and counts.
-export CLOCK_FEED_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export CLOCK_FEED_MAX_BUFFERS = 3
-# Clock gates and leaf buffers whose registers are off the median by more
-# than their window (ps) move to a net within reach (um) of the same gate.
-export CLOCK_GATE_WINDOW = 15
-export CLOCK_LEAF_WINDOW = 25
-export CLOCK_LEAF_REACH = 80
-export CLOCK_LEAF_ROUNDS = 6
-# SRAM clock lines have a repeater every 70 um at most.
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
-export SRAM_CLOCK_SPACING = 70
-export SRAM_CLOCK_ROUNDS = 6
+export CLOCK_TRUNK_SPACING = 70
+export CLOCK_LEAF_SIZE = 32
+export CLOCK_LEVELS = 4
+export CLOCK_DELAY_STEP = 15
+export CLOCK_BALANCE_ROUNDS = 6
+export SRAM_CLOCK_LEAD = 20
 export SRAM_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL
 export SRAM_HOLD_CELL = BUFx2_ASAP7_75t_R
 export SRAM_HOLD_MARGIN = 25

@@ -1,0 +1,217 @@
+# ROUTED ECO WITH BUFFERS
+
+# Detailed routing runs in a session of its own (ECO_ROUTE_STEP=route),
+# without the timing data and parasitics of the repair (ECO_ROUTE_STEP=repair).
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(ECO_ROUTE_STEP)
+
+proc eco_figures {label} {
+  sta::find_timing -full_update
+  utl::info FLW 1000 "$label: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    [sta::max_slew_violation_count] pins over their slew limit."
+}
+
+# Pins over their slew limit and their slack in ps, read back from the
+# report: STA has no list of them in Tcl.
+proc slew_violations {} {
+  set report $::env(REPORTS_DIR)/5_6_eco_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set violations {}
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)$} $line -> name slack]} {
+      dict set violations $name $slack
+    }
+  }
+  close $in
+  return $violations
+}
+
+if {$step eq "repair"} {
+  load_design 5_4_eco.odb 5_4_eco.sdc
+  set ::clock_tree_built 1
+  source $::env(CIMBALOM_SDC)
+  set block [ord::get_db_block]
+
+  # PARASITICS
+  # The swaps moved no wire, so the extraction that chose them still holds.
+  # Nets that the repair changes are estimated from their placement. Global
+  # routes rebuilt from the router's guides stop repair_design (RSZ-0074).
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  }
+  est::set_parasitics_src placement
+  set_dont_use $::env(DONT_USE_CELLS)
+  eco_figures "Before the routed ECO"
+
+  # STATE BEFORE THE REPAIR
+  foreach inst [$block getInsts] {
+    set master_before([$inst getName]) [[$inst getMaster] getName]
+    set location_before([$inst getName]) [$inst getLocation]
+  }
+  foreach net [$block getNets] {
+    set pins_before([$net getName]) [llength [$net getITerms]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  # CLOCK LEAF INPUTS
+  # A clock pin over its slew limit may only be mended by a larger driver
+  # of the same kind. A driver that does not clear it keeps its size, so
+  # that the tree's wires stay as they are.
+  set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  dict for {name slack} [slew_violations] {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set original [$driver getMaster]
+    set index [lsearch $clock_buffers [$original getName]]
+    if {$index < 0} {
+      utl::warn FLW 1001 "Clock pin $name is over its slew limit, and its driver [$driver getName] is no tree buffer."
+      continue
+    }
+    foreach master [lrange $clock_buffers [expr {$index + 1}] end] {
+      $driver swapMaster [[ord::get_db] findMaster $master]
+      if {![dict exists [slew_violations] $name]} {
+        break
+      }
+    }
+    if {[dict exists [slew_violations] $name]} {
+      $driver swapMaster $original
+      utl::warn FLW 1002 "Clock pin $name stays [format %.1f [expr {-$slack}]] ps over its slew limit: no larger driver clears it."
+    } else {
+      utl::info FLW 1003 "Clock pin $name meets its slew limit with its driver [$driver getName] as [[$driver getMaster] getName]."
+    }
+  }
+
+  # Nothing else on a clock net may change.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
+      [$driver getInst] setDoNotTouch 1
+      lappend held [$driver getInst]
+    }
+  }
+
+  # SLEW, SETUP AND HOLD
+  # Pin swaps, cloning and buffer removal would rewire cells that keep
+  # their place, so only buffering and sizing are allowed.
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
+  eco_figures "After slew repair"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    -skip_buffer_removal -repair_tns 100
+  eco_figures "After setup repair"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  eco_figures "After hold repair"
+
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+
+  # PLACEMENT OF NEW AND RESIZED CELLS
+  # Every other cell is locked, so that no routed cell moves. A flavour swap
+  # keeps the footprint and stays locked.
+  set locked {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {![info exists master_before($name)]} {
+      incr added
+      continue
+    }
+    set master [$inst getMaster]
+    if {$master_before($name) ne [$master getName] &&
+        [[[ord::get_db] findMaster $master_before($name)] getWidth] != [$master getWidth]} {
+      incr resized
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  utl::info FLW 1004 "$added cells added and $resized resized; [llength $locked] cells locked."
+  source $::env(PRODUCT_RULES_TCL)
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  product_placement_padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # WIRES OF CHANGED NETS
+  # A net loses its wire when a cell on it is new, resized or moved, or
+  # when its pins changed.
+  set changed_nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+        && $location_before($name) eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) != [llength [$net getITerms]]} {
+      dict set changed_nets $name $net
+    }
+  }
+  set destroyed 0
+  dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 1005 "[dict size $changed_nets] nets changed, $destroyed wires removed."
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  orfs_write_db $::env(RESULTS_DIR)/5_6_eco_grt.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_grt.sdc
+  exit
+}
+
+# DETAILED ROUTE AND FILL
+# With no wire removed, the router would only repeat the whole die.
+load_design 5_6_eco_grt.odb 5_6_eco_grt.sdc
+if {![design_is_routed]} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_route_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 1006 "$violations detailed-route violations after the ECO."
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_6_eco_antennas.log
+}
+if {![design_is_routed]} {
+  utl::error FLW 1007 "Unrouted nets after the ECO."
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_6_eco_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_route.sdc
