@@ -432,11 +432,66 @@ two levels with delay chains (run cts-1 gave 712 ps of insertion and 585 ps of
 skew that way). Every gate's test pin is on the test-enable net ``scan_en``,
 so all gates pass the clock in ``shift``.
 
-The SRAM clock pins are kept out of the tree builder. After the tree, each
-SRAM gets a buffer of its own on the ungated tree, and its branch is moved up
-the tree or given delay cells until its clock arrives 0 to 40 ps ahead of the
-mean arrival at the registers that drive its inputs, at SS. The FF hold of the
-SRAM inputs (50 ps at every corner) is then left to hold repair.
+The tree builder makes only the ``clk_fft`` tree. ``clk_core`` is built to
+its budget by the flow's own tree stage (``flow/cts_pre.tcl``):
+
+* a BUFx16f at the ``core_clk`` pin, so that the port's driving cell sees
+  one small load, and a feed of repeaters to a hub near the die centre;
+* from the hub, one line of repeaters every 70 um to each root gate, and
+  each root gate (an SLVT ICGx5) at the centroid of its registers;
+* four buffer levels below each gate, split top-down, with leaves of at most
+  32 registers; the ungated registers and the leaf gates of the parser and
+  the FIFO hang on a line of their own;
+* delay cells (SLVT BUFx2, about 15 ps) in front of each branch that is
+  early against its latest sibling.
+
+The SRAM clock pins are left out of the tree and each hangs on the line of
+the unit that drives most of its inputs. Its clock is set 0 to 40 ps ahead of
+the mean arrival at those registers at SS (20 ps aimed at), which bounds
+skew. Tree-stage figures use placement parasitics, so the branches and the
+SRAM clocks are balanced again on a global route of the tree
+(``flow/clock_balance.tcl``), and each clock figure is judged after global
+route and accepted only routed, at SS and FF. The window does not give FF
+hold at the SRAM inputs: an SDFH flop's clock-to-output at FF (about 38 ps)
+and one BUFx2 (15 ps) fall short of 50 ps of SRAM hold and 8 ps of
+uncertainty by about the lead lost from SS to FF, 14 to 16 ps. Each SRAM
+input whose FF hold slack, taken per launching register, is under 25 ps
+gets a chain of up to three hold buffers.
+
+The insertion budget of 350 ps at SS splits into segments, compared with the
+first tree built this way (``cts-8``, trial D on ``place-10``, global-route
+parasitics, before the global route stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - ``cts-8`` D
+   * - pin: port driver and pin buffer
+     - 50 ps
+     - 63.7 ps
+   * - feed from the south-edge pin to the hub, 145 um
+     - 60 ps
+     - 82.6 ps (hub at 146.3 ps)
+   * - line from the hub to a root gate
+     - 40 ps
+     - 37 ps (sequencer) to 98 ps (detector, 3 repeaters), before delay
+       cells
+   * - root gate
+     - 40 ps
+     - 35 to 69 ps
+   * - four levels below the gate
+     - 140 ps
+     - 140 to 170 ps
+   * - total
+     - 330 ps and 20 ps of margin
+     - 443.6 to 504.2 ps
+
+Every segment but the sequencer's line is over its share. The feed and the
+lines follow from one south-edge pin and domains of up to 186 x 192 um (the
+sequencer with the writer, whose registers sit at all six estimate banks),
+about 0.45 ps a micron with repeaters.
 
 Resets
 ------
@@ -774,9 +829,9 @@ Clock targets at SS are an insertion delay of at most 350 ps, a skew of at
 most 80 ps over every sink of a clock (macros included), and trunks on M5 to
 M7 for at least 95% of their length. The trunk buffers and root gates are SLVT
 (about 30 ps a stage at SS) and count toward the SLVT share, which is at most
-28% of cells. The SRAM clock pins hang on their own branch, at most 40 ps
-ahead of the registers that drive them at SS, with one hold cell budgeted at
-each SRAM input. The ``m_axis_`` registers must sit within 47 ps (5% of the
+28% of cells. The SRAM clock pins hang on the lines of the units that drive
+them, 0 to 40 ps ahead of those registers at SS, with up to three hold cells
+at each SRAM input, budgeted from FF hold per launching register. The ``m_axis_`` registers must sit within 47 ps (5% of the
 period) of the mean arrival.
 
 Throughput

@@ -276,13 +276,31 @@ views and are estimates.
      - not run
      - not run
      - 21,696 (54% with macros)
+   * - ``grt-10``
+     - ``bbdf99f`` flow (tree of ``cts-6``), ``bc27aae`` RTL
+     - tree and global route on ``place-10``
+     - -14.2 (flow mode)
+     - -0.137
+     - met in the flow's mode (8,056 hold cells)
+     - none
+     - not run
+     - not measured
+   * - ``grt-10n``
+     - flow of ``cts-8`` D, ``bc27aae`` RTL
+     - new tree, balance on global routes and global route on ``place-10``
+     - -30.0 (flow mode, 63 endpoints)
+     - -0.504
+     - met in the flow's mode (7,707 hold cells)
+     - none
+     - not run
+     - not measured
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,
 route-3), cts-3.rst (place-5, cts-3, grt-3 and the tree trials),
 route-4.rst, route-5.rst (place-6 to route-5), ir-1.rst (grid trial),
 route-6.rst (place-7 to route-6), cts-6.rst (tree trial), ir-2.rst (cause
-of the drop of route-6), place-8.rst (place-8 to place-10) and
-mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
+of the drop of route-6), place-8.rst (place-8 to grt-10), cts-8.rst (tree
+trials and grt-10n) and mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
 own mode (both test inputs free); grt-2 timing uses global-route
 estimates.
