@@ -278,8 +278,10 @@ requirements and the plan. Each finding and what became of it:
      - The hold delay at SRAM inputs is budgeted from the FF figures per
        launching register; the 0 to 40 ps window at SS bounds skew only
        (specification, Clocks).
-     - Open: FF hold at every SRAM input on the routed layout, with the count
-       of cells an input, in the next routed run.
+     - ``grt-10n`` (runs/cts-8.rst): up to three hold cells an input, 4,800
+       cells in front of SRAM inputs, and hold met in the flow's two-corner
+       session after global route. FF hold at every SRAM input on the routed
+       layout is open.
    * - DR-29
      - Clock figures at the tree stage read 170 to 216 ps above the routed
        ones, and unevenly by sink, so SRAM taps set there land 45 ps or more
