@@ -31,7 +31,7 @@ ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ORFS_ROUTE = @test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install libjemalloc2 or set ROUTE_MALLOC"; exit 1; }; \
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS)
 
-.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route feed-points report-product-rules report-vt report-clocks report-selftest power-ratio power-selftest views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells plot-placement compliance-report compliance-report-selftest power-ratio power-selftest views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -112,6 +112,35 @@ report-clocks: platform
 
 report-selftest:
 	PLATFORM_DIR=$(PLATFORM_COPY) bash tests/physical/selftest.sh $(RESULTS)/$(REPORT_STAGE).odb build/reports-selftest
+
+report-domains:
+	mkdir -p $(LOGS)
+	REPORT_DB=$(RESULTS)/$(REPORT_STAGE).odb openroad -threads 2 -no_splash -exit \
+		-log $(LOGS)/domains_$(REPORT_STAGE).log flow/report_domains.tcl
+
+report-hold-cells:
+	mkdir -p $(LOGS)
+	REPORT_DB=$(RESULTS)/$(REPORT_STAGE).odb openroad -threads 2 -no_splash -exit \
+		-log $(LOGS)/hold_cells_$(REPORT_STAGE).log flow/report_hold_cells.tcl
+
+# Units coloured, macros named, and the clock trunk's wires once routed
+PLOT_PNG ?= build/pictures/$(REPORT_STAGE).png
+plot-placement:
+	mkdir -p $(dir $(PLOT_PNG))
+	PLOT_DB=$(RESULTS)/$(REPORT_STAGE).odb PLOT_TEXT=$(basename $(PLOT_PNG)).txt \
+		openroad -threads 2 -no_splash -exit flow/dump_placement.tcl
+	QT_QPA_PLATFORM=offscreen $(or $(PYTHON_EXE),python3) flow/plot_placement.py \
+		$(basename $(PLOT_PNG)).txt $(PLOT_PNG) --title "cimbalom_mud $(REPORT_STAGE)"
+
+# Product-rule compliance report, committed as doc/compliance.rst
+RUN_NAME ?=
+compliance-report:
+	$(PYTHON) flow/compliance_report.py --db $(RESULTS)/$(REPORT_STAGE).odb --run "$(RUN_NAME)" \
+		--stock $(FLOW_HOME)/platforms/asap7 --log build/compliance/$(RUN_NAME).log --out doc/compliance.rst \
+		--command "make compliance-report RUN_NAME=$(RUN_NAME) REPORT_STAGE=$(REPORT_STAGE)"
+
+compliance-report-selftest:
+	bash tests/physical/compliance_selftest.sh $(RESULTS)/$(REPORT_STAGE).odb build/compliance-selftest
 
 # IDLE AGAINST FULL-LOAD POWER ON THE FINAL NETLIST
 power-ratio:

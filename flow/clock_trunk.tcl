@@ -161,6 +161,7 @@ proc clock_trunk_check {block ports} {
   set dbu [$block getDbUnitsPerMicron]
 
   set trunk {}
+  set port_nets {}
   foreach port $ports {
     set network [clock_network $block $port]
     set trunk_count 0
@@ -172,6 +173,7 @@ proc clock_trunk_check {block ports} {
     }
     puts [format "      trunk %s: %d nets, %d leaf nets, %d sinks" $port $trunk_count \
       [llength [dict get $network leaves]] [llength [dict get $network sinks]]]
+    lappend port_nets $port $trunk_count
   }
 
   set layer_lengths [dict create]
@@ -208,6 +210,10 @@ proc clock_trunk_check {block ports} {
   puts [format "      trunk wires: %d nets detailed, %d from global-route guides, %d unrouted" \
     [dict get $sources wire] [dict get $sources guide] [dict get $sources none]]
   puts "      trunk length per layer: [join $breakdown {, }]"
+
+  # Figures as judged below, for reports that tabulate them
+  set ::clock_trunk_figures [dict create ports $port_nets nets [llength $trunk] unrouted [llength $unrouted] \
+    guides [dict get $sources guide] total $total on_layers $on_trunk_layers lengths $layer_lengths]
 
   if {[llength $trunk] == 0 || $total == 0} {
     fail trunk "no routed trunk wire or guide to measure"

@@ -8,6 +8,23 @@ proc pass {category message} {
   puts "PASS $category: $message"
 }
 
+# Machine-readable figures of each rule, read by flow/compliance_report.py.
+# A rule's lines run from its begin line to its result line, and the values
+# hold no spaces.
+proc rule_line {rule kind {fields {}}} {
+  set words [list RULE $rule $kind]
+  dict for {key value} $fields {
+    if {[regexp {\s} $value] || $value eq ""} {
+      error "rule $rule: field $key has no value or holds a space"
+    }
+    lappend words "$key=$value"
+  }
+  puts [join $words " "]
+}
+proc rule_verdict {failures_before} {
+  return [expr {$::failures > $failures_before ? "FAIL" : "PASS"}]
+}
+
 # Any error below ends the report with a FAIL line, so a rule that cannot be
 # measured is never taken for a pass.
 if {[catch {
@@ -23,6 +40,8 @@ if {[catch {
   puts "report_product_rules: $::env(REPORT_DB)"
 
   # PADDING
+  rule_line padding begin
+  set failures_before $failures
   set rows [$block getRows]
   if {[llength $rows] == 0} {
     error "the database has no rows"
@@ -141,8 +160,16 @@ if {[catch {
   } else {
     pass padding "$checked cells checked, every one has $::product_pad_sites site free on each side"
   }
+  rule_line padding result [dict create checked $checked expected $expected \
+    figure [dict size $crowded] limit 0 verdict [rule_verdict $failures_before] \
+    scan_flops [dict get $padded_kinds scan] clock_gates [dict get $padded_kinds gate] \
+    many_inputs [dict get $padded_kinds inputs] min_inputs $::product_pad_min_inputs \
+    sites $::product_pad_sites band_um [format %.3f [expr {double($band) / $dbu}]] off_rows $off_grid]
 
   # CLOCK TRUNK
+  rule_line trunk begin
+  set failures_before $failures
+  set ::clock_trunk_figures [dict create]
   set ports [clock_ports $block]
   if {[llength $ports] == 0} {
     fail trunk "no input port reaches a register clock pin"
@@ -150,8 +177,40 @@ if {[catch {
     puts "      clock ports: $ports"
     clock_trunk_check $block $ports
   }
+  set fields [dict create layers [join $::product_clock_trunk_layers -] limit $::clock_trunk_target]
+  if {[dict exists $::clock_trunk_figures total] && [dict get $::clock_trunk_figures total] > 0} {
+    set trunk_figures $::clock_trunk_figures
+    set total [dict get $trunk_figures total]
+    set per_port {}
+    foreach {port count} [dict get $trunk_figures ports] {
+      lappend per_port "$port:$count"
+    }
+    set per_layer {}
+    foreach layer [$tech getLayers] {
+      set name [$layer getName]
+      if {[dict exists $trunk_figures lengths $name]} {
+        lappend per_layer [format "%s:%.1f" $name [expr {double([dict get $trunk_figures lengths $name]) / $dbu}]]
+      }
+    }
+    dict set fields checked [dict get $trunk_figures nets]
+    dict set fields figure [format %.2f [expr {100.0 * [dict get $trunk_figures on_layers] / $total}]]
+    dict set fields total_um [format %.1f [expr {double($total) / $dbu}]]
+    dict set fields total_dbu $total
+    dict set fields on_layers_dbu [dict get $trunk_figures on_layers]
+    dict set fields unrouted [dict get $trunk_figures unrouted]
+    dict set fields guides [dict get $trunk_figures guides]
+    dict set fields ports [join $per_port ,]
+    dict set fields per_layer_um [join $per_layer ,]
+  } else {
+    dict set fields checked [expr {[dict exists $::clock_trunk_figures nets] ? [dict get $::clock_trunk_figures nets] : 0}]
+    dict set fields figure none
+  }
+  dict set fields verdict [rule_verdict $failures_before]
+  rule_line trunk result $fields
 
   # RESERVED TRACKS
+  rule_line tracks begin
+  set failures_before $failures
   # Each layer keeps its reserved track centres (sorted), the outline
   # half-width, the spacing and whether the tracks run horizontally.
   set die [$block getDieArea]
@@ -393,6 +452,7 @@ if {[catch {
         lappend parts "$count $kind"
       }
     }
+    set layer_failures $failures
     set instance_count [expr {[dict exists $violations "$layer_name instance"] ? [dict get $violations "$layer_name instance"] : 0}]
     set shapes [expr {[dict exists $shape_counts $layer_name] ? [dict get $shape_counts $layer_name] : 0}]
     set held [expr {[dict exists $reservations $layer_name] ? [dict get $reservations $layer_name] : 0}]
@@ -413,7 +473,22 @@ if {[catch {
         puts "      $line"
       }
     }
+    rule_line tracks $layer_name [dict create reserved [llength [dict get $rule centres]] held $held \
+      checked $shapes figure [expr {$total + $instance_count}] limit 0 \
+      block $total macros $instance_count verdict [rule_verdict $layer_failures] \
+      width_um [format %.3f [expr {2.0 * [dict get $rule half] / $dbu}]] \
+      spacing_um [format %.3f [expr {double([dict get $rule spacing]) / $dbu}]]]
   }
+  set checked 0
+  set figure 0
+  foreach layer_name $::product_reserved_layers {
+    incr checked [expr {[dict exists $shape_counts $layer_name] ? [dict get $shape_counts $layer_name] : 0}]
+  }
+  dict for {key count} $violations {
+    incr figure $count
+  }
+  rule_line tracks result [dict create checked $checked figure $figure limit 0 \
+    layers [join $::product_reserved_layers ,] step $::product_reserved_step verdict [rule_verdict $failures_before]]
 } message]} {
   fail report "$message"
 }
