@@ -113,24 +113,26 @@ report-clocks: platform
 report-selftest:
 	PLATFORM_DIR=$(PLATFORM_COPY) bash tests/physical/selftest.sh $(RESULTS)/$(REPORT_STAGE).odb build/reports-selftest
 
+# Logs go beside the results given, so another run's RESULTS keeps its own logs
+REPORT_LOGS = $(subst /results/,/logs/,$(RESULTS))
 report-domains:
-	mkdir -p $(LOGS)
+	mkdir -p $(REPORT_LOGS)
 	REPORT_DB=$(RESULTS)/$(REPORT_STAGE).odb openroad -threads 2 -no_splash -exit \
-		-log $(LOGS)/domains_$(REPORT_STAGE).log flow/report_domains.tcl
+		-log $(REPORT_LOGS)/domains_$(REPORT_STAGE).log flow/report_domains.tcl
 
 report-hold-cells:
-	mkdir -p $(LOGS)
+	mkdir -p $(REPORT_LOGS)
 	REPORT_DB=$(RESULTS)/$(REPORT_STAGE).odb openroad -threads 2 -no_splash -exit \
-		-log $(LOGS)/hold_cells_$(REPORT_STAGE).log flow/report_hold_cells.tcl
+		-log $(REPORT_LOGS)/hold_cells_$(REPORT_STAGE).log flow/report_hold_cells.tcl
 
 # Units coloured, macros named, and the clock trunk's wires once routed
 PLOT_PNG ?= build/pictures/$(REPORT_STAGE).png
 plot-placement:
-	mkdir -p $(dir $(PLOT_PNG))
-	PLOT_DB=$(RESULTS)/$(REPORT_STAGE).odb PLOT_TEXT=$(basename $(PLOT_PNG)).txt \
+	mkdir -p build/pictures $(dir $(PLOT_PNG))
+	PLOT_DB=$(RESULTS)/$(REPORT_STAGE).odb PLOT_TEXT=build/pictures/$(REPORT_STAGE).txt \
 		openroad -threads 2 -no_splash -exit flow/dump_placement.tcl
 	QT_QPA_PLATFORM=offscreen $(or $(PYTHON_EXE),python3) flow/plot_placement.py \
-		$(basename $(PLOT_PNG)).txt $(PLOT_PNG) --title "cimbalom_mud $(REPORT_STAGE)"
+		build/pictures/$(REPORT_STAGE).txt $(PLOT_PNG) --title "cimbalom_mud $(REPORT_STAGE)"
 
 # Product-rule compliance report, committed as doc/compliance.rst
 RUN_NAME ?=
