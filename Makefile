@@ -31,7 +31,7 @@ ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ORFS_ROUTE = @test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install libjemalloc2 or set ROUTE_MALLOC"; exit 1; }; \
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS)
 
-.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells plot-placement compliance-report compliance-report-selftest power-ratio power-selftest views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells report-trunk-layers plot-placement compliance-report compliance-report-selftest power-ratio power-selftest handoff handoff-check views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -125,6 +125,12 @@ report-hold-cells:
 	REPORT_DB=$(RESULTS)/$(REPORT_STAGE).odb openroad -threads 2 -no_splash -exit \
 		-log $(REPORT_LOGS)/hold_cells_$(REPORT_STAGE).log flow/report_hold_cells.tcl
 
+# Trunk wiring below the trunk layers, by net and by segment of the tree
+report-trunk-layers:
+	mkdir -p $(REPORT_LOGS)
+	REPORT_DB=$(RESULTS)/$(REPORT_STAGE).odb openroad -threads 2 -no_splash -exit \
+		-log $(REPORT_LOGS)/trunk_layers_$(REPORT_STAGE).log flow/report_trunk_layers.tcl
+
 # Units coloured, macros named, and the clock trunk's wires once routed
 PLOT_PNG ?= build/pictures/$(REPORT_STAGE).png
 plot-placement:
@@ -152,13 +158,23 @@ power-selftest:
 	POWER_OUT=build/power bash tests/power/selftest.sh
 
 # HAND-OFF VIEWS
+# VIEW_RUN names the run of the database, for the manifest.
 VIEW_DIR ?= build/views
-views:
-	VIEW_DB=$(RESULTS)/6_final.odb VIEW_GDS=$(RESULTS)/6_final.gds PLATFORM_DIR=$(PLATFORM_COPY) \
-		VIEW_DIR=$(abspath $(VIEW_DIR)) bash flow/views.sh
+VIEW_DB ?= $(RESULTS)/6_final.odb
+VIEW_GDS ?= $(RESULTS)/6_final.gds
+VIEW_RUN ?=
+handoff:
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_COPY) VIEW_RUN="$(VIEW_RUN)" VIEW_DB=$(abspath $(VIEW_DB)) \
+		VIEW_GDS=$(abspath $(VIEW_GDS)) VIEW_DIR=$(abspath $(VIEW_DIR)) bash flow/views.sh
+
+handoff-check:
+	PLATFORM_DIR=$(PLATFORM_COPY) bash flow/views.sh --check $(abspath $(VIEW_DIR))
+
+views: handoff
 
 views-selftest:
-	VIEW_DB=$(RESULTS)/6_final.odb PLATFORM_DIR=$(PLATFORM_COPY) bash flow/views_selftest.sh $(VIEW_DIR)
+	FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(PLATFORM_COPY) VIEW_DB=$(abspath $(VIEW_DB)) \
+		bash flow/views_selftest.sh $(abspath $(VIEW_DIR))
 
 # PROOFS THAT FOUR MUTATION SURVIVORS ARE UNOBSERVABLE
 mutant-proofs:

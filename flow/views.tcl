@@ -36,14 +36,19 @@ file mkdir $dir
 cd $::env(OBJECTS_DIR)
 
 # LIBRARIES
-# A timing model is written with its own corner loaded alone. With both
+# A timing model is written with its own corner loaded alone. With several
 # corners loaded, the fast model takes the slow clock to output and hides
-# hold misses at the top level.
+# hold misses at the top level. The flow defines no typical corner, so its
+# files are the platform's TT cells and the SRAMs' single view.
+set corner_suffix {slow ss typical tt fast ff}
 if {$kind eq "lib"} {
   set model_corner [setting VIEW_CORNER]
-  if {$model_corner ni $::env(CORNERS)} {
-    puts "FAIL settings: VIEW_CORNER $model_corner is none of the flow corners $::env(CORNERS)"
+  if {![dict exists $corner_suffix $model_corner]} {
+    puts "FAIL settings: VIEW_CORNER $model_corner is none of [dict keys $corner_suffix]"
     exit 1
+  }
+  if {$model_corner eq "typical" && [optional TYPICAL_LIB_FILES] eq ""} {
+    set ::env(TYPICAL_LIB_FILES) "[setting TC_NLDM_LIB_FILES] [optional ADDITIONAL_LIBS]"
   }
   set ::env(CORNERS) $model_corner
 } elseif {$kind in {netlist spef}} {
@@ -114,8 +119,82 @@ proc read_constraints {sdc routed} {
 }
 
 # ABSTRACT
+# write_abstract_lef covers every occupied layer with one obstruction over
+# the outline. On the reserved layers that obstruction is cut into strips
+# which leave each reserved track of the layout open, by the layer's width
+# and spacing, so that the chip can route its crossing nets there. The
+# tracks are taken from the layout's own reservations: full-length
+# obstructions of the layer's minimum width.
 if {$kind eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $dir/$design.lef
+  set lef $dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  source [setting PRODUCT_RULES_TCL]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set width [$die xMax]
+  set height [$die yMax]
+  if {[$die xMin] != 0 || [$die yMin] != 0} {
+    puts "FAIL lef: the outline does not start at the origin"
+    exit 1
+  }
+  set channel [open $lef]
+  set text [read $channel]
+  close $channel
+
+  foreach name $::product_reserved_layers {
+    set layer [$tech findLayer $name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set line_width [$layer getWidth]
+    set centres {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] ne $layer} {
+        continue
+      }
+      if {$vertical && [$box yMin] <= 0 && [$box yMax] >= $height && [$box getDX] == $line_width} {
+        lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+      } elseif {!$vertical && [$box xMin] <= 0 && [$box xMax] >= $width && [$box getDY] == $line_width} {
+        lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    set centres [lsort -integer -unique $centres]
+    if {$centres eq {}} {
+      puts "FAIL lef: the layout reserves no $name track"
+      exit 1
+    }
+
+    set opening [expr {$line_width / 2 + [$layer getSpacing]}]
+    set span [expr {$vertical ? $width : $height}]
+    set start 0
+    set strips ""
+    foreach centre [concat $centres [expr {$span + $opening}]] {
+      set end [expr {min($centre - $opening, $span)}]
+      if {$end > $start} {
+        set low [expr {double($start) / $dbu}]
+        set high [expr {double($end) / $dbu}]
+        if {$vertical} {
+          append strips "     RECT  $low 0 $high [expr {double($height) / $dbu}] ;\n"
+        } else {
+          append strips "     RECT  0 $low [expr {double($width) / $dbu}] $high ;\n"
+        }
+      }
+      set start [expr {$centre + $opening}]
+    }
+    set pattern "\n    LAYER $name ;\n( +RECT +0 0 (\\S+) (\\S+) ;\n)(?=    LAYER |  END\n)"
+    set found [regexp -indices -start [string first "\n  OBS\n" $text] $pattern $text -> rect right top]
+    if {!$found || round([string range $text {*}$right] * $dbu) != $width
+        || round([string range $text {*}$top] * $dbu) != $height} {
+      puts "FAIL lef: the abstract has no single outline obstruction on $name to open"
+      exit 1
+    }
+    set text [string replace $text {*}$rect $strips]
+    puts "views: [llength $centres] reserved $name tracks left open"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 # NETLISTS
@@ -127,15 +206,16 @@ if {$kind eq "netlist"} {
 # PARASITICS VIEW
 if {$kind eq "spef"} {
   set spef [optional VIEW_SPEF]
+  set output $dir/[setting VIEW_SPEF_NAME]
   if {$spef ne ""} {
-    file copy -force $spef $dir/$design.spef
+    file copy -force $spef $output
     puts "views: parasitics copied from $spef"
   } elseif {$routed} {
-    extract_to $dir/$design.spef
+    extract_to $output
     puts "views: parasitics extracted with [setting RCX_RULES]"
   } else {
     source [setting SET_RC_TCL]
-    estimate_parasitics -placement -spef_file $dir/$design.spef
+    estimate_parasitics -placement -spef_file $output
     puts "views: NOTE parasitics are placement estimates, the database has no routing"
   }
 }
@@ -166,9 +246,153 @@ if {$kind eq "lib"} {
   close $copy
   read_constraints $filtered $routed
 
-  set suffix [dict get {slow ss fast ff} $model_corner]
+  set suffix [dict get $corner_suffix $model_corner]
   set name ${design}_[setting VIEW_MODE]_$suffix
-  write_timing_model -scene $model_corner -library_name $name -cell_name $design $dir/$name.lib
+  set model $dir/$name.lib
+  write_timing_model -scene $model_corner -library_name $name -cell_name $design $model
+
+  # The model gives the cell area. The block takes its whole outline at the
+  # top level, so the outline's area replaces it.
+  set die [$block getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+  set channel [open $model]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\n(\s*)area : [-0-9.e]+\s*;?\s*\n} $text "\n\\1area : $area;\n" text]} {
+    puts "FAIL lib: no area in $model"
+    exit 1
+  }
+  set channel [open $model w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# PORT TIMING OF THE ROUTED LAYOUT
+# The flat netlist is timed again with the model's corner and parasitics,
+# so that the views check can hold the model against it. The model carries
+# no derate, so neither does the measurement. Each port is read at its SDC
+# load: clock to output at the outputs, and at the inputs the setup and hold
+# the registers ask of a signal at the port, from the worst paths of each
+# capture clock. At the clock ports it is the earliest and latest arrival
+# at a register clock pin.
+proc picoseconds {seconds} {
+  return [format %.3f [expr {$seconds * 1e12}]]
+}
+
+proc clock_port {clock} {
+  return [get_full_name [lindex [get_property $clock sources] 0]]
+}
+
+proc port_rows {port} {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  set rows {}
+  set load ""
+  if {$direction eq "output"} {
+    set load [format %g [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]]
+  }
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set worst {}
+      if {$direction eq "output"} {
+        set ends [find_timing_paths -path_delay $side -${edge}_to $port -group_path_count 20 -endpoint_path_count 20]
+      } elseif {$direction eq "input"} {
+        set ends [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 20 -endpoint_path_count 1]
+      } else {
+        set ends {}
+      }
+      foreach end $ends {
+        if {$direction eq "output"} {
+          set clock [get_property $end startpoint_clock]
+          set kind clock_to_output_$side
+          set value [$end data_arrival_time]
+        } elseif {[$end is_check] || [$end is_path_delay]} {
+          set clock [get_property $end endpoint_clock]
+          set start [lindex [get_property $end points] 0]
+          set delay [expr {[$end data_arrival_time] - [get_property $start arrival] * 1e-12}]
+          if {$side eq "max"} {
+            set kind setup
+            set value [expr {$delay + [$end margin] - [$end target_clk_delay]}]
+          } else {
+            set kind hold
+            set value [expr {[$end target_clk_delay] + [$end margin] - $delay}]
+          }
+        } else {
+          continue
+        }
+        if {$clock in {"" NULL}} {
+          continue
+        }
+        set key [list [clock_port $clock] $kind]
+        set lower [expr {$kind eq "clock_to_output_min"}]
+        if {![dict exists $worst $key] || ($lower ? $value < [dict get $worst $key] : $value > [dict get $worst $key])} {
+          dict set worst $key $value
+        }
+      }
+      dict for {key value} $worst {
+        lassign $key clock kind
+        lappend rows "$name,$direction,$clock,$kind,$edge,[picoseconds $value],$load"
+      }
+    }
+  }
+  return $rows
+}
+
+# The trees hold buffers and clock gates only, so an edge at a register
+# comes from the same edge at the port.
+proc latency_rows {clock} {
+  set rows {}
+  set port [clock_port $clock]
+  foreach edge {rise fall} {
+    set early {}
+    set late {}
+    set source [$clock time $edge]
+    foreach pin [all_registers -clock_pins -clock $clock] {
+      foreach vertex [$pin vertices] {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge min]
+        if {$path ne "NULL" && ($early eq "" || [$path arrival] - $source < $early)} {
+          set early [expr {[$path arrival] - $source}]
+        }
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+        if {$path ne "NULL" && ($late eq "" || [$path arrival] - $source > $late)} {
+          set late [expr {[$path arrival] - $source}]
+        }
+      }
+    }
+    if {$early ne ""} {
+      lappend rows "$port,input,$port,latency_min,$edge,[picoseconds $early],"
+      lappend rows "$port,input,$port,latency_max,$edge,[picoseconds $late],"
+    }
+  }
+  return $rows
+}
+
+if {$kind eq "lib"} {
+  unset_timing_derate
+  set clock_ports [lmap clock [all_clocks] {clock_port $clock}]
+  set rows {}
+  foreach port [get_ports *] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend rows {*}[port_rows $port]
+    }
+  }
+  # The path searches above leave the arrivals up to date for the latencies.
+  foreach clock [all_clocks] {
+    set latencies [latency_rows $clock]
+    if {$latencies eq {}} {
+      puts "FAIL lib: no register clock pin of [get_name $clock] has an arrival"
+      exit 1
+    }
+    lappend rows {*}$latencies
+  }
+  set table $dir/${name}_ports.csv
+  set channel [open $table w]
+  puts $channel "port,direction,clock,kind,edge,value_ps,load_ff"
+  puts $channel [join $rows \n]
+  puts $channel "# [llength $rows] rows"
+  close $channel
+  puts "views: [llength $rows] port timings measured into $table"
 }
 
 puts "views: $kind done"

@@ -8,8 +8,11 @@ views=$(realpath "${1:-$root/build/views}")
 scratch=${2:-$views-selftest}
 view_db=${VIEW_DB:-$root/build/flow/results/asap7/$design/base/6_final.odb}
 driver=$root/flow/views.sh
-files=("$design.v" "${design}_pg.v" "$design.lef" "${design}_func_ss.lib" "${design}_func_ff.lib"
-  "$design.spef" "${design}_func.sdc" "${design}_shift.sdc" "$design.gds")
+files=("$design.v" "${design}_pg.v" "$design.lef" "$design.gds" "$design.odb"
+  "${design}_func.sdc" "${design}_shift.sdc" manifest.txt)
+for corner in ss tt ff; do
+  files+=("${design}_func_$corner.lib" "${design}_func_${corner}_ports.csv" "${design}_$corner.spef")
+done
 
 passed=0
 failed=0
@@ -35,44 +38,6 @@ for file in "${files[@]}"; do
     ln "$views/$file" "$intact/$file" 2> /dev/null || cp "$views/$file" "$intact/$file"
   fi
 done
-
-# Before routing there is no GDS. A stand-in stream with an empty top cell
-# lets the other cases run against a folder that passes.
-if [[ ! -f $intact/$design.gds ]]; then
-  echo "NOTE $views has no $design.gds, the cases use a stand-in stream"
-  python3 - "$intact/$design.gds" <<'PYTHON'
-import struct
-import sys
-
-
-def real(value):
-    exponent = 64
-    while value >= 1:
-        value /= 16
-        exponent += 1
-    while value < 1 / 16:
-        value *= 16
-        exponent -= 1
-    return bytes([exponent]) + int(round(value * (1 << 56))).to_bytes(7, "big")
-
-
-def record(kind, data_type, payload=b""):
-    if len(payload) % 2:
-        payload += b"\0"
-    return struct.pack(">HBB", len(payload) + 4, kind, data_type) + payload
-
-
-dates = struct.pack(">12h", *([2000, 1, 1, 0, 0, 0] * 2))
-outline = struct.pack(">10i", 0, 0, 311040, 0, 311040, 259200, 0, 259200, 0, 0)
-stream = b"".join([
-    record(0x00, 0x02, struct.pack(">h", 600)), record(0x01, 0x02, dates), record(0x02, 0x06, b"cimbalom_mud"),
-    record(0x03, 0x05, real(1e-3) + real(1e-9)), record(0x05, 0x02, dates), record(0x06, 0x06, b"cimbalom_mud"),
-    record(0x08, 0x00), record(0x0D, 0x02, struct.pack(">h", 235)), record(0x0E, 0x02, struct.pack(">h", 0)),
-    record(0x10, 0x03, outline), record(0x11, 0x00), record(0x07, 0x00), record(0x04, 0x00),
-])
-open(sys.argv[1], "wb").write(stream)
-PYTHON
-fi
 
 if "$driver" --check "$intact" > "$scratch/intact.log" 2>&1; then
   verdict PASS "intact: every check passes on $views"
@@ -107,44 +72,116 @@ replace() {
   cat > "$scratch/case/$1"
 }
 
+check() {
+  expect "$1" "$2" "$driver" --check "$scratch/case"
+}
+
 for file in "${files[@]}"; do
   fresh
   rm "$scratch/case/$file"
-  expect "missing_$file" "$file: missing" "$driver" --check "$scratch/case"
+  check "missing_$file" "$file: missing"
 
   fresh
   size=$(stat -c %s "$intact/$file")
   head -c $((size / 2)) "$intact/$file" | replace "$file"
-  expect "cut_$file" "$file" "$driver" --check "$scratch/case"
+  check "cut_$file" "$file"
 done
 
 fresh
 : | replace "$design.lef"
-expect "empty_$design.lef" "$design.lef: empty" "$driver" --check "$scratch/case"
+check "empty_$design.lef" "$design.lef: empty"
 
+# Manifest
+fresh
+awk -v lef="$design.lef" '$1 == lef { $3 = substr($3, 2) substr($3, 1, 1) } { print }' \
+  "$intact/manifest.txt" | replace manifest.txt
+check "manifest_with_wrong_checksum" "manifest.txt: size or sha256 differs for $design.lef"
+
+fresh
+echo "not a view" > "$scratch/case/${design}_notes.txt"
+check "file_outside_manifest" "manifest.txt: unlisted files"
+
+# Abstract against the layout
 fresh
 sed '/^  PIN core_rst_n$/,/^  END core_rst_n$/d' "$intact/$design.lef" | replace "$design.lef"
-expect "lef_without_core_rst_n" "$design.lef: 1 netlist ports missing" "$driver" --check "$scratch/case"
+check "lef_without_core_rst_n" "$design.lef: 1 netlist ports missing"
 
 fresh
+sed 's/^  SIZE 318.816 BY/  SIZE 318.912 BY/' "$intact/$design.lef" | replace "$design.lef"
+check "lef_size_differs" "$design.lef: SIZE"
+
+fresh
+awk '/^  PIN core_clk$/ { pin = 1 } pin && /^ *RECT / { $2 = $2 + 0.048; $4 = $4 + 0.048; pin = 0 } { print }' \
+  "$intact/$design.lef" | replace "$design.lef"
+check "lef_pin_moved" "$design.lef: 1 pins have other shapes"
+
+fresh
+awk '/^  OBS$/ { obs = 1 } obs && /^    LAYER M7 ;$/ { print; print "     RECT  0 0 318.816 265.68 ;"; skip = 1; next }
+  skip && /^     RECT/ { next } { skip = 0; print }' "$intact/$design.lef" | replace "$design.lef"
+check "lef_reserved_m7_tracks_obstructed" "$design.lef: 997 of 997 reserved M7 tracks"
+
+# Netlists
+fresh
 replace "${design}_pg.v" < "$intact/$design.v"
-expect "pg_netlist_without_supplies" "${design}_pg.v" "$driver" --check "$scratch/case"
+check "pg_netlist_without_supplies" "${design}_pg.v"
+
+fresh
+awk '!done && /^ DECAP/ { skip = 1 } skip { if (/;$/) { skip = 0; done = 1 } next } { print }' \
+  "$intact/${design}_pg.v" | replace "${design}_pg.v"
+check "pg_netlist_without_one_decap" "${design}_pg.v: [0-9]+ instances, the layout has"
+
+# Timing models against the layout
+fresh
+python3 - "$intact/${design}_func_tt.lib" > "$scratch/scaled.lib" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+table = re.search(r'cell_rise\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)', text)
+scaled = ",".join(f"{float(value) * 1.1:.5f}" for value in table.group(1).split(","))
+sys.stdout.write(text[:table.start(1)] + scaled + text[table.end(1):])
+PYTHON
+replace "${design}_func_tt.lib" < "$scratch/scaled.lib"
+check "tt_clock_to_output_10_percent_late" "${design}_func_tt.lib: 1 arcs beyond tolerance"
+
+fresh
+python3 - "$intact/${design}_func_ss.lib" > "$scratch/setup.lib" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+arc = re.search(r'timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-\d.]+)"\)', text)
+sys.stdout.write(text[:arc.start(1)] + f"{float(arc.group(1)) + 2.0:.5f}" + text[arc.end(1):])
+PYTHON
+replace "${design}_func_ss.lib" < "$scratch/setup.lib"
+check "ss_setup_2_ps_off" "${design}_func_ss.lib: 1 arcs beyond tolerance"
 
 fresh
 sed 's/cimbalom_mud_func_ss/cimbalom_mud_func_ff/' "$intact/${design}_func_ss.lib" | replace "${design}_func_ff.lib"
-expect "ff_model_with_ss_delays" "${design}_func_ff.lib: clock to output" "$driver" --check "$scratch/case"
+check "ff_model_with_ss_delays" "${design}_func_ff.lib: [0-9]+ arcs beyond tolerance"
+
+fresh
+grep -v ",latency_max," "$intact/${design}_func_ff_ports.csv" | grep -v "^# " > "$scratch/rows.csv"
+{ cat "$scratch/rows.csv"; echo "# $(($(wc -l < "$scratch/rows.csv") - 1)) rows"; } | replace "${design}_func_ff_ports.csv"
+check "ff_measurement_without_latency" "${design}_func_ff.lib: [0-9]+ arcs have no measurement"
 
 fresh
 sed '0,/timing_type : rising_edge;/s//timing_type rising_edge;/' "$intact/${design}_func_ss.lib" | replace "${design}_func_ss.lib"
-expect "ss_model_syntax_error" "read-back" "$driver" --check "$scratch/case"
+check "ss_model_syntax_error" "read-back"
 
+# Constraints
 fresh
 grep -v "create_clock -name clk_fft" "$intact/${design}_func.sdc" | replace "${design}_func.sdc"
-expect "func_sdc_without_clk_fft" "${design}_func.sdc" "$driver" --check "$scratch/case"
+check "func_sdc_without_clk_fft" "${design}_func.sdc"
 
 fresh
-awk '/^\*D_NET/ { nets++ } nets > 1000 && /^\*D_NET/ { skip = 1 } !skip' "$intact/$design.spef" | replace "$design.spef"
-expect "spef_with_1000_nets" "$design.spef: 1000 \*D_NET" "$driver" --check "$scratch/case"
+sed '0,/^set_load/s//source extra_constraints.tcl\nset_load/' "$intact/${design}_shift.sdc" | replace "${design}_shift.sdc"
+check "shift_sdc_sourcing_a_file" "${design}_shift.sdc: 1 lines are not SDC commands"
+
+# Parasitics
+fresh
+awk '/^\*D_NET/ { nets++ } nets > 1000 && /^\*D_NET/ { skip = 1 } !skip' "$intact/${design}_ss.spef" | replace "${design}_ss.spef"
+check "ss_spef_with_1000_nets" "${design}_ss.spef: 1000 \*D_NET"
 
 fresh
 expect "checker_without_python" "checker" env PYTHON=/nonexistent/python3 "$driver" --check "$scratch/case"
@@ -153,10 +190,14 @@ rm -rf "$scratch/case"
 # DRIVER
 echo "not a database" > "$scratch/broken.odb"
 expect "driver_on_broken_database" "spef: the session stopped" \
-  env VIEW_DB="$scratch/broken.odb" VIEW_DIR="$scratch/broken" "$driver"
+  env VIEW_RUN=selftest VIEW_DB="$scratch/broken.odb" VIEW_DIR="$scratch/broken" "$driver"
 expect "driver_time_limit" "spef: no result within 2 s" \
-  env VIEW_DB="$view_db" VIEW_DIR="$scratch/limit" VIEW_TIMEOUT=2 "$driver"
-expect "driver_without_database" "input" env VIEW_DB="$scratch/none.odb" VIEW_DIR="$scratch/none" "$driver"
+  env VIEW_RUN=selftest VIEW_DB="$view_db" VIEW_DIR="$scratch/limit" VIEW_TIMEOUT=2 "$driver"
+expect "driver_without_database" "input" \
+  env VIEW_RUN=selftest VIEW_DB="$scratch/none.odb" VIEW_DIR="$scratch/none" "$driver"
+expect "driver_without_run_name" "input: VIEW_RUN" \
+  env VIEW_RUN= VIEW_DB="$view_db" VIEW_DIR="$scratch/unnamed" "$driver"
+rm -rf "$scratch/limit"
 
 echo "selftest: $passed passed, $failed failed"
 ((failed == 0))

@@ -5,6 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 RESULTS=build/flow/results/asap7/cimbalom_mud/base
+RUN_NAME=${RUN_NAME:-make-signoff-$(git rev-parse --short HEAD)}
 OUT=build/signoff-checks
 mkdir -p "$OUT"
 passed=0
@@ -54,7 +55,7 @@ step vt make --no-print-directory report-vt
 step reports_selftest make --no-print-directory report-selftest
 step power make --no-print-directory power-ratio
 step power_selftest make --no-print-directory power-selftest
-step views make --no-print-directory views
+step views make --no-print-directory handoff VIEW_RUN="$RUN_NAME"
 step views_selftest make --no-print-directory views-selftest
 
 echo
