@@ -113,6 +113,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # ECO ON THE ROUTED DATABASE
 export ECO_SETUP_MARGIN = 8
 export ECO_HOLD_MARGIN = 5
+# Cells this close to a cell that the routed ECO adds or moves lose their wires too
+export ECO_NEIGHBOUR_UM = 1.0
+export ECO_SPLIT_LOADS = 24
+export ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_SL
+# Clock edge limit at the registers, in ps at SS, against sign-off's 60 ps at TT
+export ECO_CLOCK_SLEW = 60
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -89,6 +89,82 @@ if {$step eq "repair"} {
     }
   }
 
+  # CLOCK LEAVES OVER THE CLOCK SLEW LIMIT
+  # A leaf buffer whose registers spread too far gives them a slow clock
+  # edge. Only nets that drive registers alone are split. A copy of the buffer on the same input net takes the registers on
+  # the far side of the median, along the longer side of their box, so that
+  # both keep the same number of levels from the root.
+  set leaves_split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver_iterm [$net getFirstOutput]
+    if {$driver_iterm eq "NULL"} {
+      continue
+    }
+    set driver [$driver_iterm getInst]
+    set master [$driver getMaster]
+    if {![string match "BUF*" [$master getName]] || [$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $driver || [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      if {![[[$iterm getInst] getMaster] isSequential]} {
+        set sinks {}
+        break
+      }
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      lappend sinks $iterm
+    }
+    if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $sinks] < 4} {
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set near [lrange $points 0 [expr {$half - 1}]]
+    set far [lrange $points $half end]
+    set driver_position [lindex [$driver getLocation] [expr {$axis - 1}]]
+    if {abs($driver_position - [lindex $far 0 $axis]) < abs($driver_position - [lindex $near end $axis])} {
+      lassign [list $far $near] near far
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach point $far {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    set copy [odb::dbInst_create $block $master "[$driver getName]_split"]
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach point $far {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    utl::info FLW 1010 "Clock leaf [$net getName]: [format %.1f $worst] ps at its registers, [llength $far] of [llength $sinks] moved to a copy of [$driver getName]."
+    incr leaves_split
+  }
+  utl::info FLW 1011 "$leaves_split clock leaves split."
+
   # Nothing else on a clock net may change.
   set held {}
   foreach net [$block getNets] {
@@ -109,6 +185,58 @@ if {$step eq "repair"} {
   # their place, so only buffering and sizing are allowed.
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(SLEW_MARGIN)
   eco_figures "After slew repair"
+
+  # SPLIT OF NETS LEFT OVER THEIR SLEW LIMIT
+  # repair_design judges a net it has not changed by its placement estimate,
+  # under which a long net of many loads can look within its limit while its
+  # extracted wires are not. Such a net's loads are split into groups of at
+  # most ECO_SPLIT_LOADS by position, each behind a buffer at its centroid.
+  set slow_nets [dict create]
+  dict for {name slack} [slew_violations] {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $name]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+  set split_buffers 0
+  dict for {name net} $slow_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [$iterm getName] $x $y]
+      }
+    }
+    set groups [expr {int(ceil([llength $loads] / double($::env(ECO_SPLIT_LOADS))))}]
+    if {$groups < 2} {
+      continue
+    }
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -integer -index 1 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load pin x y
+        lappend pins [sta::find_pin $pin]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set location [list [expr {$sum_x / [llength $group] / double($dbu)}] [expr {$sum_y / [llength $group] / double($dbu)}]]
+      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net [sta::find_net $name] -load_pins $pins \
+        -location $location -buffer_name eco_split_$split_buffers
+      incr split_buffers
+    }
+  }
+  utl::info FLW 1009 "[dict size $slow_nets] nets over their slew limit split with $split_buffers buffers."
+  eco_figures "After the split"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -repair_tns 100
   eco_figures "After setup repair"
@@ -179,6 +307,43 @@ if {$step eq "repair"} {
       dict set changed_nets $name $net
     }
   }
+
+  # NEIGHBOURS OF CHANGED CELLS
+  # A new or moved cell can take the access point of a pin beside it, and the
+  # router then stops on that untouched pin (DRT-1231). Signal nets of every
+  # cell within ECO_NEIGHBOUR_UM of a changed cell in its row are routed again.
+  set reach [expr {int($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+  set changed_rows [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+        && $location_before($name) eq [$inst getLocation]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend changed_rows [$box yMin] [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $changed_rows [$box yMin]] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    foreach span [dict get $changed_rows [$box yMin]] {
+      lassign $span x0 x1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $changed_nets [$net getName]]} {
+            dict set changed_nets [$net getName] $net
+            incr neighbours
+          }
+        }
+        break
+      }
+    }
+  }
+  utl::info FLW 1008 "$neighbours nets of neighbouring cells routed again."
   set destroyed 0
   dict for {name net} $changed_nets {
     if {[$net getWire] ne "NULL"} {

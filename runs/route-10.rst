@@ -1,0 +1,216 @@
+route-10: the head's flow to GDS
+================================
+
+``route-10`` is the first routed layout of the flow at ``4f66f6e``: the
+placement of ``place-10`` (RTL of ``bc27aae``, units in regions), the core
+clock tree built to its budget with the balance step on a global route
+(``grt-10n``, runs/cts-8.rst), then detailed route, the threshold-voltage
+ECO, fill and GDS. No flow file that these stages read changed between
+``621c1be``, which built the tree, and ``4f66f6e``. Every stage ran at eight
+threads. The stages up to global route were run as variants of the same
+build (``place10``, ``cts10n``) and copied into the default results folder
+before the ECO, so the make targets of the ECO, fill and the reports read
+them from there.
+
+Stage times::
+
+    global placement 16.6 min, resize 3.3, detailed placement and repair 12.1
+    global route and repair 22.9 (peak 5.8 GB)
+    detailed route 92.9 min at 8 threads, peak 44.1 GB (45.1 GB resident)
+    ECO 7.4 min, fill and final report 10.5 min, GDS 0.5 min
+
+The detailed route peaked at 44.1 GB in its first iteration, so it fits
+the 47 GB machine at eight threads with little margin. ``route-6`` peaked at 46.4 GB at ten threads.
+
+Detailed route
+--------------
+
+Global route ended with no overflow (M2 37.5%, M3 37.8%, M4 23.3%, M5
+16.4%, M6 12.4%, M7 3.6%). The router cleared its violations in seven
+iterations::
+
+    57076, 10120, 7782, 322, 27, 4, 4, 0 violations
+    Total wire length = 1299679 um (route-6: 1349606 um)
+    [INFO ANT-0002] Found 0 net violations.
+
+ECO
+---
+
+The extracted routed database read -43.5 ps of setup against -30.0 ps after
+global route, so the global route's estimate was 13.5 ps optimistic here
+(``route-6``: 42 ps). The ECO of ``make finish`` took setup to +4.5 ps with
+239 cells swapped to SLVT, and left hold at -7.5 ps and 146 pins over their
+slew limit, since a threshold swap cannot lengthen a path enough or speed
+up a driver that is already SLVT::
+
+    [INFO FLW-0960] Before the ECO: setup -43.5 ps, hold -7.5 ps.
+    [INFO FLW-0967] Before the ECO: 145 pins over their slew limit.
+    [INFO FLW-0963] Setup round 1: 239 cells to SLVT, worst setup 4.5 ps.
+    [WARNING FLW-0974] u_despreader/place32373 (BUFx10_ASAP7_75t_SL) drives a net over its slew limit and has no faster flavour.
+    [WARNING FLW-0974] u_port_detector/wire36810 (BUFx24_ASAP7_75t_SL) drives a net over its slew limit and has no faster flavour.
+    [INFO FLW-0965] After the ECO: setup 4.5 ps, hold -7.5 ps, 146 pins over their slew limit; 239 setup, 1 slew and 30 hold swaps.
+
+Clock tree, routed
+------------------
+
+The project's clock report on ``6_final.odb`` with the extracted wires read
+back (``make report-clocks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - ``clk_core`` insertion, min / mean / max
+     - 350 ps at SS
+     - 426.7 / 451.0 / 501.5 ps, missed
+     - 274.4 / 291.5 / 339.6 ps
+   * - ``clk_core`` skew, SRAMs included
+     - 80 ps
+     - 74.8 ps, met
+     - 65.3 ps, met
+   * - SRAM clocks ahead of their registers
+     - 0 to 40 ps
+     - 11.5 to 32.5 ps, every SRAM, met
+     - 2.5 to 25.6 ps
+   * - ``clk_fft`` insertion and skew
+     - 350 ps, 80 ps
+     - 256.5 ps, 14.0 ps
+     - 148.4 ps, 10.8 ps
+   * - trunk on M5 to M7
+     - 95% of its length
+     - 92.49% of 14,142.3 um over 618 nets, missed
+     -
+
+Against ``route-6`` (643.1 ps and 203.7 ps at SS) the tree built to the
+budget took 141.6 ps off the insertion and 128.9 ps off the skew. The
+routed figures came out below the global-route ones of ``grt-10n``
+(517.5 ps and 80.5 ps), so skew meets its limit only once routed. Insertion
+stays over its limit by 151.5 ps: each segment of the tree is over its
+share (specification, Clocks).
+
+Trunk wiring below M5
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/report_trunk_layers.tcl`` lists each trunk net's wiring below M5 and
+sums it by segment of the tree. It measures shapes with their end
+extensions, so it reads 8.11% below M5 where the rule report reads 7.51%::
+
+    trunk: 618 nets, 14335.8 um, 1163.0 um (8.11%) below M5
+      level3  438.1 / 4366.6    level2  208.5 / 3004.1
+      builder 151.7 /  890.7    gate     83.4 / 1215.5
+      level1   79.1 / 1848.1    line     65.1 / 2250.9
+      sram     57.7 /  111.7    delay    48.8 /   87.1
+    sequencer_clk                        gate     43.9 / 258.6   M4 21 M3 7
+    clk_core_u_sequencer_l2_18_net       level2   41.8 / 197.3   M3 14 M2 9 M4 9
+    clk_core_u_sequencer_l2_14_net       level2   40.2 /  42.4   M3 10 M4 11
+    clknet_0_u_ingress_fifo\/_3448_      builder  31.6 / 107.1   M4 25 M3 20 M2 13
+
+Most of the part below M5 is on the short nets between the levels below the
+root gates (level 2 and level 3: 646.6 um), where the router keeps a net of
+a few tens of um on M2 to M4, and on the ingress's synthesized gates, whose
+``clk_fft`` builder nets count as trunk because they drive buffers. The
+lines to the gates are 97.1% on M5 to M7, the feed 95.0%, the gates' own
+nets 93.1% and the first level 95.7%. Constraining the tree's nets above the leaves to M5 to M7 in global
+route is the fix to try next; it has not been run.
+
+Hold cells and domains
+----------------------
+
+The ECO swaps cells only, so the hold cells are those of ``grt-10n``:
+7,707 (SRAM inputs 4,800, scan inputs 2,225, functional 682), against
+14,985 in ``route-6`` (SRAM 4,585, scan 7,575, functional 2,825).
+
+Root-gated domains on the routed database (``make report-domains``),
+register boxes from the 5th to the 95th percentile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - box, 5 to 95% (um)
+     - levels below the gate
+   * - lane 0
+     - 1,161
+     - 208-275 x 152-204
+     - 4
+   * - lane 1
+     - 1,161
+     - 196-271 x 44-104
+     - 4
+   * - despreader
+     - 1,465
+     - 51-122 x 135-195
+     - 4
+   * - detector
+     - 8,302
+     - 7-130 x 35-230
+     - 4 to 5
+   * - egress
+     - 1,074
+     - 263-315 x 151-206
+     - 4 to 5
+   * - sequencer
+     - 4,704
+     - 125-311 x 53-245
+     - 4 to 10
+
+The report counts up to ten levels below the sequencer's gate; which
+branches those are was not examined.
+
+Routed ECO with buffers
+-----------------------
+
+``make eco-route`` was tried on a copy of this layout (variant ``ecor10``).
+Its repair step took the slew misses from 146 to 42 pins and hold from
+-12.7 to +5.0 ps with 77 added cells, and setup to +6.2 ps. The 42 pins left
+are all on the 129-pin net of ``u_despreader/place32373``: the repair reads
+placement estimates for nets that it does not change, and there the net
+looks within its limit. The neighbour release added in this run (cells
+within ``ECO_NEIGHBOUR_UM`` of a changed cell lose their wires too, 442
+nets) answers the DRT-1231 stop of the first try on ``route-6``. Its
+detailed route was killed by the kernel for lack of memory in the first
+iteration, at 31.9 GB resident with four threads, while the whole sign-off
+run and another global route shared the machine. It has to run alone.
+
+Picture
+-------
+
+runs/routed.png is the placement picture of the routed database by unit
+(``make plot-placement``), with the macros named and the trunk's routed
+wires on top: red on M5 to M7, black on M2 to M4.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/cimbalom_mud.toml --record`` with ten jobs took
+73 minutes, as long as its ir check (4,363 s, 2.2 million resistors a
+rail), beside which the other checks ran. It wrote the figures of runs/signoff.csv and ended::
+
+    SIGNOFF FAIL cimbalom_mud (not signed off): 24 passed; failed: ir;
+    open: slack, clocks, electrical
+
+The ir check measured 1.79% on VDD and 1.88% on VSS and failed only because
+its ``route-6`` row in ``signoff/pending`` had nothing left to excuse; the
+row is removed. The open items::
+
+    fail hold/func/FF: -0.00358 ns (at least 0), scan_in[2] to
+      u_egress/entry_data[204]$_DFFE_PP_/SI; 5 of 41480 endpoints miss
+    fail slew/func/TT: 165.74 ps (at most 60),
+      u_estimate_writer/estimate_write_data[532]$_DFFE_PP_/CLK; 58 of 19627 pins over
+    fail slew/func/SS: 86 pins over; worst u_despreader/_15827_/A1 0.3554 ns (at most 0.32)
+    fail slew/func/FF: 146 pins over; worst u_despreader/_15827_/A1 0.3801 ns (at most 0.32)
+
+Setup is met at +4.5 ps, port skew is met, and so are the register
+comparison (``rtl``) and the gate-level runs (``gatesim``) of the RTL of
+``bc27aae``, which had not been run on it before. Power at full load is
+171.3 mW, cells and SRAMs (``route-6``: 179.4 mW).
+
+The slow clock edge at ``estimate_write_data[532]`` comes from the leaf
+buffer ``clk_core_u_sequencer_l4_258`` (BUFx12f), whose 25 registers span
+54.6 x 81.8 um: the tree groups a leaf's registers by count
+(``CLOCK_LEAF_SIZE``) with no bound on its diameter, and the writer's
+registers are spread over the banks it serves.
