@@ -9,10 +9,12 @@ estimates leave at the east edge for the equalizer, on a 256-bit AXI4-Stream
 on ``core_clk``. Port functions and packet layouts are in *Cimbalom-MUD
 interface*, and the budgets are derived in *Cimbalom-MUD specification*.
 
-We hand over a LEF abstract, Liberty timing models at SS and FF, the netlist
-with and without supply connections, SPEF, the SDC of each mode and the GDS.
-The block is not signed off. Its open items are listed at the end of these
-notes, each with its figure.
+We hand over a LEF abstract with the reserved M6 and M7 tracks left open,
+Liberty timing models at SS, TT and FF, netlists with and without physical
+cells, SPEF for each corner, a self-contained SDC for each mode, the GDS and
+the routed database. A manifest lists every file with its checksum and the
+commit it was written from. The block is not signed off. Its open items are
+listed at the end of these notes, each with its figure.
 
 Runs quoted
 -----------
@@ -27,36 +29,36 @@ cell says that it is not yet measured.
    * - run
      - flow and RTL
      - what it is
+   * - ``route-10``
+     - flow of ``4f66f6e``, RTL of ``bc27aae``
+     - the latest routed layout, with its ECO, fill, GDS, the whole
+       ``signoff`` run and the project's clock and product-rule reports
    * - ``route-6``
      - flow and RTL of ``a821ac6``
-     - the latest routed layout, with its ECO, fill, GDS, the whole
-       ``signoff`` run, the project's checks and the hand-off views
-   * - ``ir-2``
-     - ``route-6`` layout with core M5 straps every 5.4 um added
-     - the project's own static drop analysis, not sign-off's
-   * - ``place-10``
-     - flow of ``bbdf99f``, RTL of ``bc27aae``
-     - the head's placement, not routed
-   * - ``grt-10n``
-     - flow of ``621c1be`` on ``place-10``
-     - the head's core clock tree after global route, not routed
+     - the routed layout before it, quoted only where ``route-10`` has no
+       figure yet
    * - model tests
      - reference model at the head
      - the model's own tests, including its two expected failures
 
-The flow at the head differs from that of ``route-6`` in these points, so a
-``route-6`` figure that depends on them will change in the next routed run:
+``route-10`` is built by the flow at the head. Since ``4f66f6e`` the head has
+added reports, the current hand-off views and their check (below) and a
+routed ECO with buffer insertion (``make eco-route``). That ECO is not part of
+``make finish`` and has not been applied to ``route-10``.
 
-* scan chains are cut by gated clock domain and begin and end on egress
-  flops;
-* core M5 straps repeat every 5.4 um (10.8 um over the cells in
-  ``route-6``);
-* the outline is frozen at 318.816 x 265.68 um, which ``route-6`` reached
-  from a 52% start;
-* the core clock tree is built to a budget by segment, and the units start
-  placement in regions along the data flow;
-* the egress drives ``m_axis_`` from a registered output stage (RTL of
-  ``bc27aae``).
+The ``route-6`` figures still quoted come from an older flow, so they can
+change once measured on ``route-10``. That flow differs in these points:
+
+* the builder's core clock tree, where ``route-10`` has a tree built to a
+  budget by segment;
+* units placed without regions, where ``route-10`` starts them in regions
+  along the data flow;
+* scan chains stitched by location alone, where ``route-10`` cuts them by
+  gated domain and begins and ends them on egress flops;
+* core M5 straps every 10.8 um over the cells (every 5.4 um in
+  ``route-10``);
+* the egress without its registered output stage, which ``route-10`` has
+  (RTL of ``bc27aae``).
 
 Outline and pins
 ----------------
@@ -69,25 +71,25 @@ Outline and pins
      - run
    * - outline
      - 318.816 x 265.68 um, origin at the south-west corner
-     - ``route-6``, frozen at the head
+     - ``route-10``
    * - core
      - inset 2.16 um on every side
-     - ``route-6``
+     - ``route-10``
    * - block routing
      - signal routes on M2 to M7, cell rails on M1 and M2
-     - ``route-6``
+     - ``route-10``
    * - left to the chip
      - M8 and M9, free of block shapes and obstructions
-     - ``route-6`` abstract
+     - ``route-10`` layout, ``route-6`` abstract
    * - supply pins
      - ``VDD`` and ``VSS`` on the block's M7 strap wires, 0.032 um wide,
        full core height (y 2.16 to 263.52 um)
-     - ``route-6``
+     - ``route-10``
    * - signal pins
      - 428, every one on M4
-     - ``route-6``
+     - ``route-10``
 
-Pin map of ``route-6``, by edge:
+Pin map of ``route-10``, by edge:
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +98,7 @@ Pin map of ``route-6``, by edge:
      - layer
      - ports
      - pins
-     - placed in ``route-6``
+     - placed in ``route-10``
      - pitch
      - pin shape
    * - west
@@ -112,35 +114,36 @@ Pin map of ``route-6``, by edge:
      - ``m_axis_tdata[255:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tready``
      - 259
-     - y 142.284 to 175.788 um
-     - 0.096 um at 211 steps, 0.192 to 0.480 um at 47
+     - y 159.372 to 228.396 um
+     - 0.096 um at 160 steps, 0.192 to 1.344 um at 98
      - 0.084 x 0.024 um
    * - north
      - M4
      - ``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``, ``test_mode``
      - 34
-     - x 148.236 to 227.772 um
-     - 2.4 um (2.448 um at 7 steps), on M5 tracks
+     - x 164.124 to 235.068 um
+     - 2.16 um (2.112 um at 7 steps), on M5 tracks
      - 0.048 x 0.288 um
    * - south
      - M4
      - ``core_clk``, ``core_rst_n``
      - 2
-     - x 167.532 um (``core_clk``) and 208.476 um (``core_rst_n``)
-     - 40.944 um
+     - x 181.308 um (``core_clk``) and 217.884 um (``core_rst_n``)
+     - 36.576 um
      - 0.048 x 0.288 um
 
 The west pins are held to the middle half of the west edge (y 66.42 to
 199.26 um) and the east pins to the east edge. Within those, the pin placer
-chooses each position and interleaves the bits, so the LEF abstract is the
-reference for every pin and the next run can move them. The north and south
+chooses each position and interleaves the bits, so every run can move them
+and the abstract of the delivered run is the reference for every pin.
+``route-10`` uses the same west span as ``route-6`` with the bits in another
+order, and its east, north and south pins lie elsewhere. The north and south
 pins are spread over the lane column. Each reaches 0.288 um into the die,
 because a square pin on the edge leaves the router no legal via.
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver. The loads are 4 fF
 on ``s_axis_``, because the FFT abuts the block, and 8 fF on every other
 port.
-
 Clocks
 ------
 
@@ -173,7 +176,7 @@ states pass through two-flop synchronizers, and the words are read only once
 the synchronized write pointer shows them written. Every crossing is
 bounded by a maximum delay of one core period (941 ps) with clock latency
 ignored, in both directions, and has no hold check. The crossing check of
-the whole ``signoff`` run passes on ``route-6``.
+the whole ``signoff`` run passes on ``route-10``.
 
 Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV on cells and
 wires and 10% on the SRAMs, whose only view is typical.
@@ -209,46 +212,52 @@ Port budgets count from the mean clock arrival at the block's registers:
      - static
      - held at 0 in ``func`` and at 1 in ``shift``
 
+With these constraints the whole ``signoff`` run of ``route-10`` meets setup
+at SS in ``func`` by 4.5 ps. Hold misses at FF only (see Open items).
+
 The Liberty models carry the block's insertion delay in their arcs, so the
-chip balances its clocks to the models and not to the pins. Measured clock
-figures at SS unless noted:
+chip balances its clocks to the models and not to the pins. The figures below
+are measured on the routed database of ``route-10`` with the extracted wires
+read back. The port register figures come from the clock check of the whole
+``signoff`` run, the others from the project's clock report.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - target
-     - ``route-6``, routed, extracted wires read back
-     - head's tree, ``grt-10n``, after global route
+     - ``route-10`` at SS
+     - ``route-10`` at FF
    * - ``clk_core`` insertion, min, mean, max
-     - 350 ps
-     - 439.5, 505.6, 643.1 ps
-     - 436.9, 468.4, 517.5 ps
-   * - ``clk_core`` skew at SS
+     - 350 ps at SS
+     - 426.7, 451.0, 501.5 ps
+     - 274.4, 291.5, 339.6 ps
+   * - ``clk_core`` skew, SRAMs included
      - 80 ps
-     - 203.7 ps
-     - 80.5 ps
-   * - ``clk_core`` skew at FF
-     - 80 ps
-     - not yet measured with the wires read back
-     - 64.2 ps
+     - 74.8 ps
+     - 65.3 ps
    * - SRAM clocks ahead of their registers
      - 0 to 40 ps
-     - +54.7 ps (``u_coef``) to -34.5 ps (``u_estimate2``), four of eleven
-       behind
-     - 11.9 to 27.1 ps
+     - 11.5 to 32.5 ps, every SRAM
+     - 2.5 to 25.6 ps
    * - ``clk_core`` port registers from the mean arrival
      - 47.05 ps
-     - 80.8 ps (5 of 1,060)
-     - not yet measured
+     - 20.3 ps
+     - 16.5 ps
    * - ``clk_fft`` insertion and skew
      - 350 ps, 80 ps
-     - not yet measured with the wires read back
-     - not yet measured
+     - 256.5 ps, 14.0 ps
+     - 148.4 ps, 10.8 ps
    * - clock trunk on M5 to M7
      - 95% of its length
-     - 93.00% of 16,111.7 um
-     - 99.30% on the global-route guides, which leave out pin access
+     - 92.49% of 14,142.3 um over 618 nets
+     -
+
+Skew, the SRAM leads and the port registers meet their targets. The
+``clk_core`` insertion stays 151.5 ps over its target, because every segment
+of the tree, from the south-edge pin through the feed and the lines to the
+gates down to the four levels, is over its share (*Cimbalom-MUD
+specification*, Clocks).
 
 Resets
 ------
@@ -285,10 +294,13 @@ one.
 Scan chains
 -----------
 
-The block has 16 full-scan chains of ``SDFH`` flops, stitched by location.
-No chain crosses a clock domain, so there are no lockup latches. In shift,
-``scan_en`` and ``test_mode`` are held at 1, every clock gate passes the clock
-and the reset synchronizers are bypassed. Both clocks shift at 10 ns.
+The block has 16 full-scan chains of ``SDFH`` flops. The flops of each clock
+are taken gated domain by gated domain and stitched by location, and every
+``clk_core`` chain begins and ends on an egress flop beside the chain's pins
+(*Cimbalom-MUD specification*, Test). No chain crosses a clock domain, so
+there are no lockup latches. In shift, ``scan_en`` and ``test_mode`` are held
+at 1, every clock gate passes the clock and the reset synchronizers are
+bypassed. Both clocks shift at 10 ns.
 
 .. list-table::
    :header-rows: 1
@@ -296,14 +308,14 @@ and the reset synchronizers are bypassed. Both clocks shift at 10 ns.
    * - chains
      - ports
      - clock
-     - flops in ``route-6``
-     - ``scan_out`` against ``scan_in`` in ``route-6``
-   * - 0, 2, 4, 6, 8, 10, 12
+     - flops in ``route-10``
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 2, 4, 5, 7, 8, 9, 11, 12
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk_core``
      - 1,326 each
      - true
-   * - 1, 3, 5, 7, 9, 11, 13
+   * - 3, 6, 10, 13
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk_core``
      - 1,325 each
@@ -321,19 +333,16 @@ and the reset synchronizers are bypassed. Both clocks shift at 10 ns.
    * - all
      -
      -
-     - 19,620
+     - 19,623
      -
 
 Each ``SDFH`` flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and a chain of odd length delivers its pattern
-inverted. Shift through all 16 chains passes in simulation of the
-``route-6`` netlist.
-
-The head's chains are cut gated domain by gated domain, and every
-``clk_core`` chain begins and ends on an egress flop beside the chain's pins
-(*Cimbalom-MUD specification*, Test). The specification gives the same
-counts for them, but their lengths and end polarities have not yet been
-measured on a routed layout.
+inverted. The counts are those the flow reported when it stitched the
+placement that ``route-10`` was built from, and the polarities follow from
+them. Shift through all 16 chains passed in simulation of the ``route-6``
+netlist, whose chains had other lengths. It has not yet been run on the
+``route-10`` netlist.
 
 Top-level grid
 --------------
@@ -353,23 +362,23 @@ on free tracks, 0.216 um M5 straps and M1 and M2 rails.
      - one VDD and one VSS strap in every 20 um of height, the VDD strap
        5 um and the VSS strap 15 um into each period, counted from the
        block's south edge
-     - feed points of ``route-6``
+     - feed points of ``route-6``, used unchanged for ``route-10``
    * - feed-point rows
      - 13 per net (VDD at y 5 to 245 um, VSS at y 15 to 255 um)
-     - ``route-6``
+     - ``route-6``, used unchanged for ``route-10``
    * - feed points
      - 5,135 on VDD and 5,122 on VSS
-     - ``route-6``
+     - ``route-6``, used unchanged for ``route-10``
    * - block M7 wires (supply pins)
      - 395 on VDD and 394 on VSS, in groups of eight gaps every 6.4 um, VDD
        on the first and VSS on the third free track of each gap
-     - ``route-6``
+     - ``route-10``, at the same places as in ``route-6``
    * - block M6 wires
      - 164 a net, in groups of four gaps every 6.4 um
-     - ``route-6``
+     - ``route-6``, M6 and M7 grid unchanged in ``route-10``
    * - block M5 straps
-     - 0.216 um, every 10.8 um over the cells and every 5.4 um over each SRAM
-     - ``route-6`` (every 5.4 um over the cells too at the head)
+     - 0.216 um, every 5.4 um over the cells and over each SRAM
+     - ``route-10``
    * - block's drop limit
      - 2% of 0.63 V (12.6 mV) per rail at SS, measured from the feed points,
        with 4 mW in each 256x128 SRAM, 7 mW in each 256x256 and 1.5 mW in the
@@ -381,15 +390,15 @@ on free tracks, 0.216 um M5 straps and M1 and M2 rails.
        sets no figure for it.
      - not yet measured
    * - static drop, sign-off
-     - 3.45% (21.7 mV) on VDD, 1.91% (12.05 mV) on VSS
-     - whole ``signoff`` run of ``route-6``
-   * - static drop, core M5 straps every 5.4 um
-     - 1.57% (9.92 mV) on VDD, 1.53% (9.67 mV) on VSS
-     - ``ir-2``, not yet routed or signed off
+     - 1.79% (11.3 mV) on VDD, 1.64% (10.3 mV) on VSS, both worst at the
+       coefficient SRAM
+     - whole ``signoff`` run of ``route-10``
 
-A chip grid at another offset moves the feed points along the M7 wires, and
-the drop analysis then has to be run again. The feed-point coordinates are
-kept with the sign-off configuration and are regenerated from each final
+The feed points were generated from the ``route-6`` database. ``route-10``
+has its M7 wires at the same places, so the same points serve it. A chip
+grid at another offset moves the feed points along the M7 wires, and the
+drop analysis then has to be run again. The feed-point coordinates are kept
+with the sign-off configuration and are regenerated from each final
 database.
 
 Reserved tracks
@@ -407,7 +416,7 @@ tracks between them.
      - direction
      - reserved track centres
      - tracks
-     - clear in ``route-6``
+     - clear in ``route-10``
    * - M6
      - horizontal
      - y = 0.016 + 0.320 k um
@@ -424,10 +433,15 @@ Clearance is measured from every block shape to a minimum-width wire
 the minimum does not fit between two reserved tracks, which is why the M6 and
 M7 straps are groups of single wires.
 
-The ``route-6`` abstract obstructs M1 to M7 over the whole outline, reserved
-tracks included, so a router that reads only the abstract will not use them.
-Until an abstract that opens them is written, the chip has to place its
-crossing nets on these tracks itself.
+In the layout each reserved track is held by a routing obstruction exactly
+one wire wide across the die. The abstract obstructs M1 to M7 over the whole
+outline except along these tracks, where it leaves the wire width and one
+spacing on each side open, so a router that reads only the abstract can use
+them. The openings are taken from the layout's own reservations, and the
+hand-off check fails an abstract in which any reserved track is obstructed
+or narrowed, or which has an opening elsewhere. The ``route-6`` abstract
+leaves all 1,828 tracks open. The ``route-10`` abstract has not yet been
+written.
 
 Power
 -----
@@ -443,6 +457,10 @@ Idle is the time between DMRS occasions with both clocks running.
    * - figure
      - value
      - run
+   * - sign-off power check, full load
+     - 71.2 mW in the cells (14.2 mW of it in the clock tree), 100.1 mW in
+       the SRAMs, 171.3 mW in all
+     - whole ``signoff`` run of ``route-10``
    * - standard cells at full load
      - 78.01 mW
      - ``route-6``
@@ -455,15 +473,9 @@ Idle is the time between DMRS occasions with both clocks running.
    * - SRAMs at full load and at idle, same activity
      - 32.93 mW and 32.86 mW
      - ``route-6``
-   * - sign-off power check, full load
-     - 79.6 mW in the cells (21.7 mW of it in the clock tree), 99.7 mW in
-       the SRAMs, 179.4 mW in all
-     - whole ``signoff`` run of ``route-6``
-   * - power with the head's clock tree
-     - not yet measured
-     -
 
-The two SRAM figures come from different methods and have not been
+The idle measurement has not yet been run on ``route-10``, whose clock tree
+differs. The two SRAM figures come from different methods and have not been
 reconciled. The idle figure holds the SRAM read data between reads, as the
 macros do. The gate-level run is two-state without delays, so glitches are
 not counted. The root clock gates stop every gated unit while it is idle,
@@ -473,6 +485,10 @@ active.
 Timing views and corners
 ------------------------
 
+``make handoff`` writes the views of a final database into one folder, each
+kind of view in an OpenROAD session of its own, and ``make handoff-check``
+holds every view against that database.
+
 .. list-table::
    :header-rows: 1
 
@@ -480,18 +496,32 @@ Timing views and corners
      - contents
    * - LEF abstract
      - outline, 430 pins (supply pins on M7), obstructions on M1 to M7 over
-       the whole outline, nothing above M7
+       the outline with every reserved M6 and M7 track left open, nothing
+       above M7
    * - Liberty, ``func``
-     - one model at SS and one at FF, each written with its own corner
-       loaded alone and without the SDC's driving cell
+     - one model each at SS, TT and FF, each written in a session with only
+       its own corner loaded, without derates and without the SDC's driving
+       cells, with the outline's area as the cell area
+   * - port timing, ``func``
+     - for each corner, the clock to output at every output, setup and hold
+       at every input and the earliest and latest clock arrival at the
+       registers, measured on the routed netlist with the model's corner and
+       parasitics
    * - netlists
-     - with and without supply connections
+     - one without physical-only cells and supply ports, and one with every
+       cell and its ``VDD`` and ``VSS`` connections
    * - SPEF
-     - extracted from the routed database with the platform's rules
+     - one extraction of the routed database with the platform's rules,
+       written once for each corner
    * - SDC
-     - ``func`` and ``shift``, as read
-   * - GDS
-     - the final layout
+     - ``func`` and ``shift``, each self-contained, with plain SDC commands
+       on the netlist's own objects and nothing sourced
+   * - GDS and database
+     - the final layout and the routed database it was streamed from
+   * - manifest
+     - run, source database, commit and state of the working tree, the
+       time and peak memory of each session, and the size and SHA-256 of
+       every file, written only when every view has been written
 
 .. list-table::
    :header-rows: 1
@@ -500,19 +530,53 @@ Timing views and corners
      - where it is used
    * - SS (0.63 V, 100 C)
      - Liberty model, setup, the clock budgets, power and static drop
-   * - FF
-     - Liberty model, hold, clock skew at FF
    * - TT
-     - hold, slew and port registers in the whole ``signoff`` run only, no
-       model
+     - Liberty model, and in the whole ``signoff`` run hold, slew, clock
+       slew at the registers and port registers
+   * - FF
+     - Liberty model, hold, clock figures at FF
 
-The SRAMs have one typical view, read at every corner with a 10% derate, so
-every SRAM timing figure is an estimate. No Liberty model is written for
-``shift``. The ``route-6`` models have 575 arcs each, with a median clock to
-output of 575.6 ps at SS and 371.3 ps at FF. A model written with both
-corners loaded would carry the slow clock to output into the fast model and
-hide hold misses at the top level, which is why each corner is written in a
-session of its own.
+A model written with several corners loaded would carry the slow clock to
+output into the fast model and hide hold misses at the top level, which is
+why each corner is written in a session of its own. The flow defines no
+typical corner, so the TT model reads the platform's TT cells. The platform
+has a single extraction rule set, so the three SPEF files are the same
+extraction. No Liberty model is written for ``shift``.
+
+The check reads the abstract's outline, pins and openings, the netlists'
+ports and instances, the SPEF's nets, the SDC's clocks and the GDS boundary
+against the database, and reads the abstract and the three models back into
+OpenROAD. Every model arc is compared with the port timing of its corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - tolerance
+   * - clock to output
+     - 20 ps or 4% of the layout's value, whichever is larger
+   * - setup and hold at the inputs
+     - 1 ps
+   * - earliest and latest clock arrival
+     - 1 ps
+
+The wider tolerance on the outputs is needed because the model gives the
+clock to output from its load table at the port's SDC load, while the
+layout drives its extracted port net, and the two differ by up to about 3%
+of the delay.
+
+The models carry one clock to output per port and edge, the latest. A hold
+check at the top level with these models is therefore optimistic by as much
+as the earliest path to an output runs ahead of the latest (see Known
+limitations).
+
+The ``route-6`` views pass the check, with 575 arcs in each model and a
+median clock to output of 593.3 ps at SS, 453.1 ps at TT and 379.5 ps at FF.
+The views of ``route-10`` have not yet been written.
+
+The SRAMs have one typical view, read at every corner with a 10% derate in
+the ``signoff`` run, so every SRAM timing figure is an estimate. The models
+hold the SRAMs' single view at every corner.
 
 Two copies in the modem
 -----------------------
@@ -532,6 +596,11 @@ moves them and needs the analysis again.
 Open items
 ----------
 
+The whole ``signoff`` run of ``route-10`` passed 24 checks and left three
+open (slack, clocks and electrical). Its static drop is within the limit. The
+run still ended in a failure of the ir check, because the excuse for the
+drop of ``route-6`` was still listed, and that excuse has since been removed.
+
 .. list-table::
    :header-rows: 1
 
@@ -539,83 +608,57 @@ Open items
      - figure
      - limit
      - run
-     - the head
    * - ``clk_core`` insertion at SS
-     - 643.1 ps
+     - 501.5 ps, missed after three attempts
      - 350 ps
-     - ``route-6``
-     - 517.5 ps after global route (``grt-10n``). Three different trees have
-       missed it, and every segment from the south-edge pin down is over its
-       share.
-   * - ``clk_core`` skew at SS
-     - 203.7 ps
-     - 80 ps
-     - ``route-6``
-     - 80.5 ps at SS and 64.2 ps at FF after global route (``grt-10n``)
-   * - SRAM clocks ahead of their registers at SS
-     - +54.7 to -34.5 ps
-     - 0 to 40 ps
-     - ``route-6``
-     - 11.9 to 27.1 ps after global route (``grt-10n``)
-   * - hold at SS, TT, FF
-     - -4.3, -4.9, -9.2 ps, on ``u_estimate1`` write data and on scan inputs
-       of lane 1 registers, in ``func`` and ``shift``
-     - 0 ps
-     - whole ``signoff`` run of ``route-6``
-     - chains cut by gated domain, not yet routed. A routed ECO with buffer
-       insertion has not completed its detailed route.
-   * - setup at SS in ``func``
-     - -5.3 ps, from ``m_axis_tready`` into 9 egress registers
-     - 0 ps
-     - whole ``signoff`` run of ``route-6``
-     - registered egress output stage, not yet routed. Setup reads -30.0 ps
-       after global route in the flow's mode (``grt-10n``).
-   * - slew over 0.32 ns
-     - 70 pins at SS, 64 at TT, 89 at FF, worst 0.378 ns at FF on a lane 1
-       leaf clock buffer
-     - 0 pins
-     - whole ``signoff`` run of ``route-6``
-     - not yet measured
-   * - ``clk_core`` port registers from the mean arrival at SS
-     - 80.8 ps (74.9 ps at TT, 72.3 ps at FF), on the tails of
-       ``scan_out[1]`` to ``[5]``
-     - 47.05 ps
-     - whole ``signoff`` run of ``route-6``
-     - chains end on egress flops, not yet routed
+     - ``route-10``
    * - clock trunk on M5 to M7
-     - 93.00%
+     - 92.49%
      - 95%
-     - ``route-6``
-     - 99.30% on global-route guides (``grt-10n``), not yet routed
-   * - static drop on VDD
-     - 3.45% (21.7 mV)
-     - 2% (12.6 mV)
-     - whole ``signoff`` run of ``route-6``
-     - 1.57% with core M5 straps every 5.4 um (``ir-2``), not yet routed or
-       signed off
-   * - RTL of the routed layout
-     - ``a821ac6``
-     - the head's RTL, ``bc27aae``
-     - ``route-6``
-     - bench, coverage, four-state check and mutants pass on ``bc27aae``, but
-       the sign-off register comparison and gate-level runs have not been run
-       on it
-   * - mutation survivors
-     - 28 of 30 and 18 of 20 caught
-     - 85% and 70%
-     - ``signoff`` mutants on ``bc27aae``
-     - the four survivors are proved unobservable outside CI, and the
-       leak-step proof rests on Yices
+     - ``route-10``
+   * - hold
+     - -3.6 ps at FF on 5 scan inputs, from ``scan_in[2]`` into egress
+       entries (worst ``u_egress/entry_data[204]``), in ``func`` and
+       ``shift``. +12.2 ps at SS and +3.8 ps at TT.
+     - 0 ps
+     - whole ``signoff`` run of ``route-10``
+   * - clock slew at the register clock pins
+     - 165.7 ps on 58 of 19,627 pins, worst behind a leaf buffer whose 25
+       registers span 54.6 x 81.8 um
+     - 60 ps at TT
+     - whole ``signoff`` run of ``route-10``
+   * - slew over 0.32 ns
+     - 86 pins at SS, 102 at TT, 146 at FF, worst 0.380 ns at FF on a load
+       of a 129-pin despreader net driven by an SLVT ``BUFx10``
+     - 0 pins
+     - whole ``signoff`` run of ``route-10``
+   * - hand-off views of ``route-10``
+     - not yet written
+     -
+     - the ``route-6`` views pass their check
+   * - scan shift, idle power and the reports' self-test on ``route-10``
+     - not yet run
+     -
+     - ``route-6`` results quoted above
    * - project report self-test
      - 9 of 10 faults caught
      - every fault
-     - ``route-6``
-     - its trunk case shows only once the trunk check passes
-   * - hand-off views of the head
-     - not yet written
-     -
-     -
-     - the head is built only through global route
+     - ``route-6``, its trunk case shows only once the trunk check passes
+   * - mutation survivors
+     - 28 of 30 and 18 of 20 caught
+     - 85% and 70%
+     - ``signoff`` mutants on ``bc27aae``. The four survivors are proved
+       unobservable outside CI, and the leak-step proof rests on Yices.
+
+The clock slew miss comes from the tree's leaf clusters, which are grouped
+by count with no bound on their diameter. A threshold-voltage swap cannot add
+the hold delay or speed up a driver that is already SLVT. The routed ECO with
+buffer insertion (``make eco-route``) is meant for all three misses. On a copy
+of ``route-10`` its repair took hold to +5.0 ps in the flow's analysis and
+the slew misses from 146 to 42 pins, all 42 on the 129-pin net, but its
+detailed route has not yet completed. Constraining the clock tree's nets
+above the leaves to M5 to M7 in global route is the fix to try next for the
+trunk share, and has not been run.
 
 Known limitations
 -----------------
@@ -639,7 +682,7 @@ Known limitations
      - model tests
    * - Expected failure of the model: the floor stays within twice the true
        noise beside two serving ports at 30 dB, 0.4 us rms.
-     - 11.2 to 15.7 times the true noise over 5 seeds
+     - 11.2 to 15.7 times the true noise over 5 seeds, against the bound of 2
      - model tests
    * - The FFT side must deliver block-major order with guard RBs, remove the
        DMRS sequence and compensate the FFT window's timing offset. The
@@ -647,16 +690,22 @@ Known limitations
      - a residual mean delay of 0.5 us leaks about -26.5 dB of a serving
        port into its frequency-cover partner
      - *Cimbalom-MUD interface*, FFT-side requirements
+   * - The Liberty models carry only the latest clock to output, so a hold
+       check at the top level with them is optimistic by the amount the
+       earliest path runs ahead.
+     - earliest clock to output up to 37.6 ps below the latest at SS,
+       30.2 ps at TT and 25.9 ps at FF
+     - hand-off check of ``route-6``
    * - SRAM timing rests on typical-only views with a 10% derate.
      - clock to output 218 ps (240 ps derated), setup and hold 50 ps
      - *Cimbalom-MUD specification*, Timing budget
    * - Cell count is close to the size limit, so any closure change to the
        RTL must stay under it.
-     - 143,825 logic cells of 150,000
-     - whole ``signoff`` run of ``route-6``
+     - 144,019 logic cells of 150,000
+     - whole ``signoff`` run of ``route-10``
    * - Sign-off drc draws only part of the layout.
      - passes on 173 of 864 windows
-     - whole ``signoff`` run of ``route-6``
+     - whole ``signoff`` run of ``route-10``
    * - The kit's RVT fast-corner Liberty has XOR, XNOR and half-adder arcs
        that the slow-corner file lacks, so a session with both corners can
        differ from one with a single corner on paths through those cells.

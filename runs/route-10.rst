@@ -164,17 +164,44 @@ branches those are was not examined.
 Routed ECO with buffers
 -----------------------
 
-``make eco-route`` was tried on a copy of this layout (variant ``ecor10``).
-Its repair step took the slew misses from 146 to 42 pins and hold from
--12.7 to +5.0 ps with 77 added cells, and setup to +6.2 ps. The 42 pins left
-are all on the 129-pin net of ``u_despreader/place32373``: the repair reads
-placement estimates for nets that it does not change, and there the net
-looks within its limit. The neighbour release added in this run (cells
-within ``ECO_NEIGHBOUR_UM`` of a changed cell lose their wires too, 442
-nets) answers the DRT-1231 stop of the first try on ``route-6``. Its
-detailed route was killed by the kernel for lack of memory in the first
-iteration, at 31.9 GB resident with four threads, while the whole sign-off
-run and another global route shared the machine. It has to run alone.
+``make eco-route`` was tried on copies of this layout. On the first
+(``ecor10``) its repair took the slew misses from 146 to 42 pins and hold
+from -12.7 to +5.0 ps with 77 added cells, and setup to +6.2 ps. The 42
+pins left were all loads of ``u_despreader/place32373``: the repair judges
+a net it has not changed by its placement estimate, under which that net
+looks within its limit. Its detailed route was killed by the kernel for lack
+of memory in the first iteration, at 31.9 GB resident with four threads,
+while the whole sign-off run and another global route shared the machine.
+
+Three changes followed, all in ``flow/eco_route.tcl``:
+
+* a net still over its slew limit after the repair is split into groups of
+  at most ``ECO_SPLIT_LOADS`` loads by position, each behind a buffer
+  (``ECO_SPLIT_BUFFER``) at its centroid: one net, five buffers;
+* a clock leaf whose registers see an edge slower than ``ECO_CLOCK_SLEW``
+  at SS gets a copy of its buffer on the same input net, which takes the
+  registers beyond the median: eight leaves, among them
+  ``clk_core_u_sequencer_l4_258`` at 170.2 ps. A first version split
+  internal tree nets too and left hold at -44.9 ps before repair; only nets
+  that drive registers alone are split now (-31.3 ps before repair);
+* cells within ``ECO_NEIGHBOUR_UM`` of a new or moved cell in its row lose
+  their wires too, since the first try on ``route-6`` stopped on an
+  untouched pin (DRT-1231).
+
+On the second copy (``ecor10c``) the repair then left no pin over its slew
+limit and hold at +5.0 ps, with 150 added cells, 1,185 nets to route again
+(898 of them neighbours') and setup at +6.2 ps, all in the flow's analysis
+with the routed parasitics. Its detailed route, at six threads with
+nothing else of size beside it, peaked near 39 GB in the first iteration
+and stopped after 20 minutes on another untouched pin::
+
+    [ERROR DRT-1231] Pin u_egress/entry_data\[698\]$_DFFE_PP_/SE does not have access point
+
+So ``make eco-route`` is not part of ``make finish``, and the sign-off
+misses above stand for ``route-10``. The router recomputes pin access for
+the whole die, so releasing wires near the changed cells does not bound
+where it can stop; a retry that releases the wires of every net of the
+named cell is the next step.
 
 Picture
 -------
@@ -193,7 +220,7 @@ rail), beside which the other checks ran. It wrote the figures of runs/signoff.c
     SIGNOFF FAIL cimbalom_mud (not signed off): 24 passed; failed: ir;
     open: slack, clocks, electrical
 
-The ir check measured 1.79% on VDD and 1.88% on VSS and failed only because
+The ir check measured 1.79% (11.3 mV) on VDD and 1.64% (10.3 mV) on VSS, both worst at ``u_coef``, and failed only because
 its ``route-6`` row in ``signoff/pending`` had nothing left to excuse; the
 row is removed. The open items::
 
