@@ -280,8 +280,10 @@ requirements and the plan. Each finding and what became of it:
        (specification, Clocks).
      - ``grt-10n`` (runs/cts-8.rst): up to three hold cells an input, 4,800
        cells in front of SRAM inputs, and hold met in the flow's two-corner
-       session after global route. FF hold at every SRAM input on the routed
-       layout is open.
+       session after global route. Routed (``route-10``, whole sign-off
+       run): hold at FF is met at every SRAM input; the only FF misses are
+       first flops of five chains, in the egress, from ``scan_in[1]``,
+       ``[2]``, ``[3]``, ``[7]`` and ``[8]`` (-3.6 ps at worst).
    * - DR-29
      - Clock figures at the tree stage read 170 to 216 ps above the routed
        ones, and unevenly by sink, so SRAM taps set there land 45 ps or more
@@ -292,7 +294,10 @@ requirements and the plan. Each finding and what became of it:
        again after global route.
      - The clock report with global-route parasitics in ``grt-10``
        (runs/place-8.rst), where two SRAM clocks set at the tree stage lead
-       by 48.3 and 54.1 ps; the routed figures are open.
+       by 48.3 and 54.1 ps. Routed (``route-10``, runs/route-10.rst): skew
+       74.8 ps at SS and 65.3 ps at FF, SRAM clocks 11.5 to 32.5 ps ahead at
+       SS and 2.5 to 25.6 ps at FF, against 80.5 ps and 11.9 to 27.1 ps
+       after the global route of the same tree (``grt-10n``).
    * - DR-30
      - Placement regions are fences. Cells added after the floorplan (about
        16,400 tree, hold and SRAM input cells in ``route-6``) and the root
@@ -307,7 +312,9 @@ requirements and the plan. Each finding and what became of it:
        (specification, Floorplan).
      - ``place-10``: the placement picture by unit (runs/placed.png) and
        the domains' register boxes; the tree figures after global route in
-       ``grt-10`` (runs/place-8.rst).
+       ``grt-10`` (runs/place-8.rst); the routed picture with the trunk
+       and the domains' boxes of ``route-10`` (runs/routed.png,
+       runs/route-10.rst).
    * - DR-31
      - The trunk share cannot be judged before detailed routing: the rule
        report reads global-route guides without pin access, and a shorter
@@ -315,7 +322,10 @@ requirements and the plan. Each finding and what became of it:
      - medium
      - The share is accepted only on a detailed route, with the trunk nets and
        their segments below M5 listed; trunk cells are few and strong.
-     - Open: the rule report of the next routed run.
+     - ``route-10``: 92.49% of 14,142.3 um on M5 to M7, missed; the nets and
+       segments below M5 are listed by ``make report-trunk-layers``
+       (runs/route-10.rst), mostly the short nets between levels below the
+       root gates.
 
 Egress output stage review
 --------------------------

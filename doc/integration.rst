@@ -617,9 +617,10 @@ drop of ``route-6`` was still listed, and that excuse has since been removed.
      - 95%
      - ``route-10``
    * - hold
-     - -3.6 ps at FF on 5 scan inputs, from ``scan_in[2]`` into egress
-       entries (worst ``u_egress/entry_data[204]``), in ``func`` and
-       ``shift``. +12.2 ps at SS and +3.8 ps at TT.
+     - -3.6 ps at FF on the first flops of the chains from ``scan_in[1]``,
+       ``[2]``, ``[3]``, ``[7]`` and ``[8]``, all egress entries (worst
+       ``u_egress/entry_data[204]``), in ``func`` and ``shift``. +12.2 ps
+       at SS and +3.8 ps at TT.
      - 0 ps
      - whole ``signoff`` run of ``route-10``
    * - clock slew at the register clock pins
