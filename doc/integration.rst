@@ -340,9 +340,8 @@ Each ``SDFH`` flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and a chain of odd length delivers its pattern
 inverted. The counts are those the flow reported when it stitched the
 placement that ``route-10`` was built from, and the polarities follow from
-them. Shift through all 16 chains passed in simulation of the ``route-6``
-netlist, whose chains had other lengths. It has not yet been run on the
-``route-10`` netlist.
+them. Shift through all 16 chains passed in simulation of the ``route-10``
+final netlist (``make scan-sim``), with the same lengths and polarities.
 
 Top-level grid
 --------------
@@ -440,8 +439,7 @@ spacing on each side open, so a router that reads only the abstract can use
 them. The openings are taken from the layout's own reservations, and the
 hand-off check fails an abstract in which any reserved track is obstructed
 or narrowed, or which has an opening elsewhere. The ``route-6`` abstract
-leaves all 1,828 tracks open. The ``route-10`` abstract has not yet been
-written.
+leaves all 1,828 tracks open, and so does the ``route-10`` abstract.
 
 Power
 -----
@@ -462,20 +460,19 @@ Idle is the time between DMRS occasions with both clocks running.
        the SRAMs, 171.3 mW in all
      - whole ``signoff`` run of ``route-10``
    * - standard cells at full load
-     - 78.01 mW
-     - ``route-6``
+     - 69.29 mW
+     - ``route-10``
    * - standard cells at idle
-     - 8.03 mW, of which 5.83 mW leakage
-     - ``route-6``
+     - 7.57 mW, of which 5.56 mW leakage
+     - ``route-10``
    * - idle against full load (limit 15%)
-     - 10.30%
-     - ``route-6``
+     - 10.92%
+     - ``route-10``
    * - SRAMs at full load and at idle, same activity
      - 32.93 mW and 32.86 mW
-     - ``route-6``
+     - ``route-10``
 
-The idle measurement has not yet been run on ``route-10``, whose clock tree
-differs. The two SRAM figures come from different methods and have not been
+The two SRAM figures come from different methods and have not been
 reconciled. The idle figure holds the SRAM read data between reads, as the
 macros do. The gate-level run is two-state without delays, so glitches are
 not counted. The root clock gates stop every gated unit while it is idle,
@@ -570,9 +567,10 @@ check at the top level with these models is therefore optimistic by as much
 as the earliest path to an output runs ahead of the latest (see Known
 limitations).
 
-The ``route-6`` views pass the check, with 575 arcs in each model and a
-median clock to output of 593.3 ps at SS, 453.1 ps at TT and 379.5 ps at FF.
-The views of ``route-10`` have not yet been written.
+The ``route-10`` views pass the check, with 575 arcs in each model and a
+median clock to output of 554.7 ps at SS, 418.2 ps at TT and 343.8 ps at FF;
+the largest difference from the layout is +21.8 ps at SS, +14.1 ps at TT and
++9.9 ps at FF, all on ``m_axis_tdata`` clock to output.
 
 The SRAMs have one typical view, read at every corner with a 10% derate in
 the ``signoff`` run, so every SRAM timing figure is an estimate. The models
@@ -633,14 +631,6 @@ drop of ``route-6`` was still listed, and that excuse has since been removed.
        of a 129-pin despreader net driven by an SLVT ``BUFx10``
      - 0 pins
      - whole ``signoff`` run of ``route-10``
-   * - hand-off views of ``route-10``
-     - not yet written
-     -
-     - the ``route-6`` views pass their check
-   * - scan shift, idle power and the reports' self-test on ``route-10``
-     - not yet run
-     -
-     - ``route-6`` results quoted above
    * - project report self-test
      - 9 of 10 faults caught
      - every fault
@@ -694,9 +684,9 @@ Known limitations
    * - The Liberty models carry only the latest clock to output, so a hold
        check at the top level with them is optimistic by the amount the
        earliest path runs ahead.
-     - earliest clock to output up to 37.6 ps below the latest at SS,
-       30.2 ps at TT and 25.9 ps at FF
-     - hand-off check of ``route-6``
+     - earliest clock to output up to 30.4 ps below the latest at SS,
+       21.5 ps at TT and 16.2 ps at FF
+     - hand-off check of ``route-10``
    * - SRAM timing rests on typical-only views with a 10% derate.
      - clock to output 218 ps (240 ps derated), setup and hold 50 ps
      - *Cimbalom-MUD specification*, Timing budget

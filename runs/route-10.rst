@@ -203,6 +203,74 @@ the whole die, so releasing wires near the changed cells does not bound
 where it can stop; a retry that releases the wires of every net of the
 named cell is the next step.
 
+Setup after global route
+------------------------
+
+``grt-10n`` read -30.0 ps after global route, on 39 endpoints in the
+detector (``energy[*]``, ``pending[*]``). All of them launch from the latest
+level-2 branch below the detector's gate (``energy_total[*]``,
+``total_first``, ``quadrature_total[*]``, clocked at 480 to 484 ps) and are
+captured in its earliest (462 to 469 ps), and the derate on about 170 ps of
+clock below the gate adds to that. The balance step pads each branch to the
+latest sibling within its window and does not look at the data paths.
+Dropping the one delay cell on the launching branch would only share the
+miss with the paths that branch captures (-10 ps both ways).
+
+Trials at global route (variants ``tree2a`` to ``tree2d``, three threads,
+each on the committed tree stage's database) moved single registers to an
+earlier or a later leaf by their setup slack after the pad rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS at SS (ps)
+     - detector worst (ps)
+     - skew SS / FF (ps)
+     - hold cells
+   * - ``grt-10n``
+     - -30.0
+     - -30.0
+     - 80.5 / 64.2
+     - 7,707
+   * - ``tree2b``, later leaves only
+     - -27.9
+     - -27.9
+     - 74.2 / 63.0
+     - 7,871
+   * - ``tree2d``, earlier leaves as well
+     - -19.5 (``m_axis_tready`` paths)
+     - -11.8
+     - 87.1 / 67.9
+     - 7,959
+
+None met setup without breaking the skew limit or a port path, whose cause
+was not found, so the flow keeps the committed balance step. On the routed
+layout the ECO's swaps recovered the detector's paths (+4.5 ps at
+sign-off).
+
+Project checks and hand-off views
+---------------------------------
+
+``make power-ratio`` (gate-level workload of the final netlist with the
+extracted wires, SS)::
+
+    full load 69.29 mW, idle 7.57 mW of standard cells (SRAMs 32.93 and 32.86 mW, not counted)
+    POWER PASS: idle standard-cell power is 10.92% of full load, limit 15%
+
+``make handoff VIEW_RUN=route-10`` wrote the views in 15.4 minutes and
+``make handoff-check`` passed every item, among them::
+
+    PASS manifest.txt: run route-10, commit 30e6bf48ad0c (clean), 16 files match their sha256
+    PASS cimbalom_mud.lef: outline and 430 pins as in the layout, VDD 395 and VSS 394 shapes on M7, obstructions M1 to M7 with 1828 reserved tracks open
+    PASS cimbalom_mud_func_ss.lib: 430 pins, 575 arcs, 1148 values within tolerance of the layout (largest difference +21.8 ps on m_axis_tdata[0]/clock_to_output_max/rise), median clock to output 554.7 ps, earliest clock to output up to 30.4 ps below the latest
+    PASS cimbalom_mud_func_ff.lib: 430 pins, 575 arcs, 1148 values within tolerance of the layout (largest difference +9.9 ps on m_axis_tdata[136]/clock_to_output_max/rise), median clock to output 343.8 ps, earliest clock to output up to 16.2 ps below the latest
+    PASS read-back: cimbalom_mud.lef and the ss tt ff models read into OpenROAD
+
+The models carry the latest clock-to-output only, so a hold check at the
+top with them is optimistic by up to 30.4 ps at SS, 21.5 ps at TT and
+16.2 ps at FF.
+
 Picture
 -------
 
