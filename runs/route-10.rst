@@ -197,11 +197,35 @@ and stopped after 20 minutes on another untouched pin::
 
     [ERROR DRT-1231] Pin u_egress/entry_data\[698\]$_DFFE_PP_/SE does not have access point
 
-So ``make eco-route`` is not part of ``make finish``, and the sign-off
-misses above stand for ``route-10``. The router recomputes pin access for
-the whole die, so releasing wires near the changed cells does not bound
-where it can stop; a retry that releases the wires of every net of the
-named cell is the next step.
+The router recomputes pin access for the whole die, so releasing wires
+near the changed cells does not bound where it can stop. A retry released
+the wires of the five nets of that cell by hand (among them a 31-pin clock
+leaf and a 51-pin scan-enable net) and routed again at six threads:
+51.8 minutes, peak 43.9 GB, iterations at 6,258, 318 and then no
+violations, no antenna violation. On that database (not filled or
+finished) the project's clock report reads the same tree figures (501.5 ps,
+skew 74.8 ps, SRAM leads up to 32.3 ps at SS) and the trunk 8.44% below M5
+by the trunk report (8.11% before). ``signoff run --only
+slack,clocks,electrical`` on it, from a scratch copy of the configuration
+that names this database::
+
+    PASS  electrical   13 of 13 items passed, 754 s
+    FAIL  slack        40 of 42 items passed, 755 s
+      fail hold/func/FF: -0.001697 ns (at least 0), u_packet_parser/skid_data[13]$_DFFE_PP_/QN
+        to u_ingress_fifo/read_data[25]$_DFFE_PP_/SI; 1 of 41480 endpoints miss
+    FAIL  clocks       14 of 16 items passed, 1256 s
+      fail slew/func/TT: 118.49 ps (at most 60), u_estimate_writer/estimate_write_data[532]$_DFFE_PP_/CLK; 11 of 19627 pins over
+    figures: period_ns=0.941 setup_slack_ns=0.007111 hold_slack_ns=-0.001697
+
+So the routed ECO clears the slew misses, takes the clock-slew misses from
+58 to 11 pins (165.7 to 118.5 ps: halving a leaf whose registers span
+54.6 x 81.8 um is not enough, the cause is the tree's leaf clusters), keeps
+setup (+7.1 ps) and leaves one hold endpoint, which the flow's analysis had
+at +5.0 ps: the flow reads hold 6.7 ps better
+than sign-off there, more than ``ECO_HOLD_MARGIN`` (5 ps). It is not part
+of ``make finish`` yet: the DRT-1231 retry is a manual step, and the hold
+margin has to cover the measured difference first. The sign-off misses
+above stand for ``route-10``.
 
 Setup after global route
 ------------------------
