@@ -6,8 +6,9 @@ FLOW_DIR ?= build/flow
 
 WORK_HOME := $(abspath $(FLOW_DIR))
 PLATFORM_COPY := $(WORK_HOME)/platform/asap7
-RESULTS := $(WORK_HOME)/results/asap7/cimbalom_mud/base
-LOGS := $(WORK_HOME)/logs/asap7/cimbalom_mud/base
+FLOW_VARIANT ?= base
+RESULTS := $(WORK_HOME)/results/asap7/cimbalom_mud/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/asap7/cimbalom_mud/$(FLOW_VARIANT)
 
 # The platform's config.mk overwrites DONT_USE_CELLS, so it is given here.
 # DFFHQx4 has no scan twin, and SDF and ICG cells are placed by our own scripts.
@@ -17,6 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(WORK_HOME) \
 	PLATFORM_DIR=$(PLATFORM_COPY) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
@@ -64,7 +66,7 @@ grt: platform
 route: platform
 	$(ORFS_ROUTE) route
 
-finish: eco
+finish: eco-route
 	$(ORFS_ROUTE) finish
 
 # Timing ECO on the routed and filled database; 5_route.odb becomes its
@@ -79,13 +81,37 @@ eco: route
 		cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc; \
 	fi
 
-# Routed ECO that also inserts buffers for slew and hold, with incremental
-# routing; writes 5_6_eco_grt.odb and 5_6_eco_route.odb. Not yet part of
-# finish: on route-6 its repair step fixed hold and all but two slew pins, but
-# its detailed route grew past 20 GB at four threads and has not completed.
-eco-route: platform
-	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_6_eco_repair ECO_ROUTE_STEP=repair
-	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_7_eco_route ECO_ROUTE_STEP=route
+# Routed ECO that inserts buffers for slew and hold and splits wide clock
+# leaves, then routes the changed nets again; 5_route.odb becomes its
+# result. The repair and the route run in sessions of their own. The route
+# holds the whole die's routing workers in its first iteration (43.9 GB at
+# six threads on route-10), so it runs alone at ECO_ROUTE_CORES threads.
+# When the router stops on a pin without access (DRT-1231), the nets of
+# that pin's cell are released and the route runs again, at most
+# ECO_ROUTE_TRIES times; each try's log is kept. It runs again whenever
+# the timing ECO is newer.
+ECO_ROUTE_CORES ?= 6
+ECO_ROUTE_TRIES ?= 4
+ECO_ROUTE_RUN = LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_route.tcl)
+eco-route: eco
+	@if [ ! -f $(RESULTS)/5_6_eco_route.odb ] || [ $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_6_eco_route.odb ]; then \
+		rm -f $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_7_eco_release.txt && \
+		$(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=5_6_eco_repair ECO_ROUTE_STEP=repair || exit 1; \
+		try=1; \
+		until $(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=5_7_eco_route ECO_ROUTE_STEP=route; do \
+			cp $(LOGS)/5_7_eco_route.log $(LOGS)/5_7_eco_route_try$$try.log; \
+			sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+				$(LOGS)/5_7_eco_route.log > $(RESULTS)/5_7_eco_release.txt; \
+			if [ ! -s $(RESULTS)/5_7_eco_release.txt ] || [ $$try -ge $(ECO_ROUTE_TRIES) ]; then \
+				echo "The routed ECO's detailed route failed on try $$try (log $(LOGS)/5_7_eco_route_try$$try.log)"; exit 1; \
+			fi; \
+			echo "Try $$try stopped on a pin without access: $$(cat $(RESULTS)/5_7_eco_release.txt)"; \
+			$(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=5_7_eco_release_try$$try ECO_ROUTE_STEP=release || exit 1; \
+			try=$$((try + 1)); \
+		done; \
+		cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/5_6_eco_route.sdc $(RESULTS)/5_route.sdc; \
+	fi
 
 # One ORFS target without its dependencies, to restart from a saved stage
 # (for example orfs-do-cts or orfs-do-5_2_route)

@@ -113,12 +113,19 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # ECO ON THE ROUTED DATABASE
 export ECO_SETUP_MARGIN = 8
 export ECO_HOLD_MARGIN = 5
+# The routed ECO's hold margin: on the trial ecor10c, sign-off read an FF hold
+# endpoint 6.7 ps worse than the routed ECO's own analysis (-1.7 against +5.0)
+export ECO_ROUTE_HOLD_MARGIN = 10
 # Cells this close to a cell that the routed ECO adds or moves lose their wires too
 export ECO_NEIGHBOUR_UM = 1.0
 export ECO_SPLIT_LOADS = 24
 export ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_SL
-# Clock edge limit at the registers, in ps at SS, against sign-off's 60 ps at TT
-export ECO_CLOCK_SLEW = 60
+# Clock edge at the registers above which a leaf is split, in ps at SS, 10 ps
+# under sign-off's 60 ps at TT: on route-10 the clock edges at TT were within
+# 3% of those at SS, since the leaves' wires set them
+export ECO_CLOCK_SLEW = 50
+# Largest half perimeter of a split clock leaf's register box
+export ECO_CLOCK_SPAN_UM = 40
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -91,10 +91,32 @@ if {$step eq "repair"} {
 
   # CLOCK LEAVES OVER THE CLOCK SLEW LIMIT
   # A leaf buffer whose registers spread too far gives them a slow clock
-  # edge. Only nets that drive registers alone are split. A copy of the buffer on the same input net takes the registers on
-  # the far side of the median, along the longer side of their box, so that
-  # both keep the same number of levels from the root.
+  # edge. Only nets that drive registers alone are split. Their registers
+  # are cut at the median of the longer side of their box, again and again,
+  # until each group's box is at most ECO_CLOCK_SPAN_UM round half its
+  # perimeter; the first cut is always made. The group nearest the buffer
+  # stays on it; each other group gets a copy of the buffer at its centroid,
+  # on the same input net, so that every register keeps its number of levels.
+  proc span_of {points} {
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  }
+  proc cut_groups {points limit {force 0}} {
+    lassign [span_of $points] dx dy
+    if {[llength $points] < 2 || (!$force && $dx + $dy <= $limit)} {
+      return [list $points]
+    }
+    set axis [expr {$dx >= $dy ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    return [concat [cut_groups [lrange $points 0 [expr {$half - 1}]] $limit] \
+                   [cut_groups [lrange $points $half end] $limit]]
+  }
+  set span_limit [expr {int($::env(ECO_CLOCK_SPAN_UM) * [$block getDbUnitsPerMicron])}]
   set leaves_split 0
+  set leaf_copies 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -122,7 +144,7 @@ if {$step eq "repair"} {
       set worst [expr {max($worst, $slew)}]
       lappend sinks $iterm
     }
-    if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $sinks] < 4} {
+    if {$worst <= $::env(ECO_CLOCK_SLEW) || [llength $sinks] < 2} {
       continue
     }
     set points {}
@@ -130,40 +152,57 @@ if {$step eq "repair"} {
       lassign [[$iterm getInst] getLocation] x y
       lappend points [list $iterm $x $y]
     }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
-                    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-    set points [lsort -integer -index $axis $points]
-    set half [expr {[llength $points] / 2}]
-    set near [lrange $points 0 [expr {$half - 1}]]
-    set far [lrange $points $half end]
-    set driver_position [lindex [$driver getLocation] [expr {$axis - 1}]]
-    if {abs($driver_position - [lindex $far 0 $axis]) < abs($driver_position - [lindex $near end $axis])} {
-      lassign [list $far $near] near far
+    set groups [cut_groups $points $span_limit 1]
+    set centroids {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        incr sum_x [lindex $point 1]
+        incr sum_y [lindex $point 2]
+      }
+      lappend centroids [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
     }
-    set sum_x 0
-    set sum_y 0
-    foreach point $far {
-      incr sum_x [lindex $point 1]
-      incr sum_y [lindex $point 2]
+    lassign [$driver getLocation] driver_x driver_y
+    set nearest 0
+    for {set index 0} {$index < [llength $centroids]} {incr index} {
+      lassign [lindex $centroids $index] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$index == 0 || $distance < $nearest_distance} {
+        set nearest $index
+        set nearest_distance $distance
+      }
     }
-    set copy [odb::dbInst_create $block $master "[$driver getName]_split"]
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
-    [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
-    foreach point $far {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $copy_net
+    set moved 0
+    set suffix 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $nearest} {
+        continue
+      }
+      set copy [odb::dbInst_create $block $master "[$driver getName]_split$suffix"]
+      $copy setLocation {*}[lindex $centroids $index]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split$suffix"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach point [lindex $groups $index] {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr moved
+      }
+      incr suffix
+      incr leaf_copies
     }
-    utl::info FLW 1010 "Clock leaf [$net getName]: [format %.1f $worst] ps at its registers, [llength $far] of [llength $sinks] moved to a copy of [$driver getName]."
+    lassign [span_of $points] dx dy
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 1010 "Clock leaf [$net getName]: [format %.1f $worst] ps at its registers,\
+      [llength $sinks] registers over [format %.1f [expr {$dx / double($dbu)}]] x [format %.1f [expr {$dy / double($dbu)}]] um,\
+      $moved moved to $suffix copies of [$driver getName]."
     incr leaves_split
   }
-  utl::info FLW 1011 "$leaves_split clock leaves split."
+  utl::info FLW 1011 "$leaves_split clock leaves split with $leaf_copies copies of their buffers."
 
   # Nothing else on a clock net may change.
   set held {}
@@ -240,7 +279,7 @@ if {$step eq "repair"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal -repair_tns 100
   eco_figures "After setup repair"
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
+  repair_timing -hold -hold_margin $::env(ECO_ROUTE_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN) \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   eco_figures "After hold repair"
 
@@ -356,6 +395,39 @@ if {$step eq "repair"} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   orfs_write_db $::env(RESULTS_DIR)/5_6_eco_grt.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_grt.sdc
+  exit
+}
+
+# RELEASE OF PINS WITHOUT ACCESS
+# The router can stop on an untouched pin whose access a new wire took
+# (DRT-1231). Every signal net of the cells named in 5_7_eco_release.txt,
+# one pin a line as the router printed it, loses its wire in
+# 5_6_eco_grt.odb, and the route step runs again.
+if {$step eq "release"} {
+  load_design 5_6_eco_grt.odb 5_6_eco_grt.sdc
+  set block [ord::get_db_block]
+  set in [open $::env(RESULTS_DIR)/5_7_eco_release.txt]
+  set pins [split [string trim [read $in]] "\n"]
+  close $in
+  if {[llength $pins] == 0} {
+    utl::error FLW 1014 "No pin to release in 5_7_eco_release.txt."
+  }
+  set released 0
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 1012 "No cell for the pin $pin that the router could not reach."
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
+  }
+  utl::info FLW 1013 "$released nets of the cells of [llength $pins] pins released for the router."
+  orfs_write_db $::env(RESULTS_DIR)/5_6_eco_grt.odb
   exit
 }
 
