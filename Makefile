@@ -33,7 +33,7 @@ ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ORFS_ROUTE = @test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install libjemalloc2 or set ROUTE_MALLOC"; exit 1; }; \
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS)
 
-.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells report-trunk-layers plot-placement compliance-report compliance-report-selftest power-ratio power-selftest handoff handoff-check views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route eco-final feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells report-trunk-layers plot-placement compliance-report compliance-report-selftest power-ratio power-selftest handoff handoff-check views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -66,7 +66,7 @@ grt: platform
 route: platform
 	$(ORFS_ROUTE) route
 
-finish: eco-route
+finish: eco-final
 	$(ORFS_ROUTE) finish
 
 # Timing ECO on the routed and filled database; 5_route.odb becomes its
@@ -111,6 +111,23 @@ eco-route: eco
 		done; \
 		cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_route.odb && \
 		cp $(RESULTS)/5_6_eco_route.sdc $(RESULTS)/5_route.sdc; \
+	fi
+
+# Threshold-voltage swaps again on the routed ECO's result, with its wires
+# extracted: hold on registers whose clock leaf the routed ECO split was
+# judged there on estimated leaf wires. 5_route.odb becomes its result.
+# Its hold margin: on route-11 sign-off read -4.2 ps at FF on registers
+# behind split leaves where the routed ECO had +10.0 ps.
+ECO_FINAL_HOLD_MARGIN ?= 10
+eco-final: eco-route
+	@if [ ! -f $(RESULTS)/5_8_eco.odb ] || [ $(RESULTS)/5_6_eco_route.odb -nt $(RESULTS)/5_8_eco.odb ]; then \
+		LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_8_eco \
+			ECO_INPUT_ODB=5_6_eco_route.odb ECO_INPUT_SDC=5_6_eco_route.sdc ECO_STEM=5_8_eco \
+			ECO_HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) && \
+		LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_9_eco_apply \
+			ECO_INPUT_ODB=5_6_eco_route.odb ECO_INPUT_SDC=5_6_eco_route.sdc ECO_STEM=5_8_eco && \
+		cp $(RESULTS)/5_8_eco.odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/5_8_eco.sdc $(RESULTS)/5_route.sdc; \
 	fi
 
 # One ORFS target without its dependencies, to restart from a saved stage

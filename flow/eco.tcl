@@ -7,8 +7,13 @@
 # 5_4_eco.swaps; flow/eco_apply.tcl applies them to a fresh copy of
 # 5_3_fillcell.odb, which keeps every patch. The result replaces
 # 5_route.odb; 5_3_fillcell.odb keeps the state before the ECO.
+# The same swaps run again after the routed ECO (make eco-final), on
+# ECO_INPUT_ODB with its files named after ECO_STEM.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set input_odb [expr {[info exists ::env(ECO_INPUT_ODB)] ? $::env(ECO_INPUT_ODB) : "5_3_fillcell.odb"}]
+set input_sdc [expr {[info exists ::env(ECO_INPUT_SDC)] ? $::env(ECO_INPUT_SDC) : "5_route.sdc"}]
+set ::stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4_eco"}]
+load_design $input_odb $input_sdc
 set ::clock_tree_built 1
 source $::env(CIMBALOM_SDC)
 set block [ord::get_db_block]
@@ -16,7 +21,7 @@ set block [ord::get_db_block]
 # PARASITICS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+set spef $::env(RESULTS_DIR)/${::stem}_before.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -30,7 +35,7 @@ set slew_before [sta::max_slew_violation_count]
 utl::info FLW 967 "Before the ECO: $slew_before pins over their slew limit."
 if {$setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
   utl::info FLW 961 "No setup or hold miss; the routed database is kept."
-  close [open $::env(RESULTS_DIR)/5_4_eco.swaps w]
+  close [open $::env(RESULTS_DIR)/$::stem.swaps w]
   exit
 }
 
@@ -150,7 +155,7 @@ for {set round 1} {$round <= 8} {incr round} {
 # flavour faster per round. report_check_types is the only list of the
 # violating pins, so its report is read back and every line is accounted for.
 proc slew_drivers {} {
-  set report [file join $::env(RESULTS_DIR) 5_4_eco_slew.rpt]
+  set report [file join $::env(RESULTS_DIR) ${::stem}_slew.rpt]
   report_check_types -max_slew -violators > $report
   set drivers {}
   set pins 0
@@ -259,9 +264,9 @@ sta::find_timing -full_update
 utl::info FLW 965 "After the ECO: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, [sta::max_slew_violation_count] pins over their slew limit; $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps."
 
 # One line per swapped instance: its name and its final master.
-set out [open $::env(RESULTS_DIR)/5_4_eco.swaps w]
+set out [open $::env(RESULTS_DIR)/$::stem.swaps w]
 foreach name [lsort [array names ::swapped]] {
   puts $out [list $name [[[$block findInst $name] getMaster] getName]]
 }
 close $out
-utl::info FLW 966 "[array size ::swapped] instances written to 5_4_eco.swaps."
+utl::info FLW 966 "[array size ::swapped] instances written to $::stem.swaps."

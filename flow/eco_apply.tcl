@@ -5,13 +5,16 @@
 # wire moves) and writes 5_4_eco.odb. No extraction runs here: it would drop
 # the patches again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+set input_odb [expr {[info exists ::env(ECO_INPUT_ODB)] ? $::env(ECO_INPUT_ODB) : "5_3_fillcell.odb"}]
+set input_sdc [expr {[info exists ::env(ECO_INPUT_SDC)] ? $::env(ECO_INPUT_SDC) : "5_route.sdc"}]
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4_eco"}]
+load_design $input_odb $input_sdc
 set block [ord::get_db_block]
-set in [open $::env(RESULTS_DIR)/5_4_eco.swaps]
+set in [open $::env(RESULTS_DIR)/$stem.swaps]
 set count 0
 while {[gets $in line] >= 0} {
   if {[llength $line] != 2} {
-    utl::error FLW 970 "Unreadable line in 5_4_eco.swaps: $line"
+    utl::error FLW 970 "Unreadable line in $stem.swaps: $line"
   }
   lassign $line name master_name
   set inst [$block findInst $name]
@@ -26,5 +29,5 @@ while {[gets $in line] >= 0} {
 }
 close $in
 utl::info FLW 972 "$count swaps applied to the routed database."
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$stem.sdc
