@@ -283,7 +283,9 @@ requirements and the plan. Each finding and what became of it:
        session after global route. Routed (``route-10``, whole sign-off
        run): hold at FF is met at every SRAM input; the only FF misses are
        first flops of five chains, in the egress, from ``scan_in[1]``,
-       ``[2]``, ``[3]``, ``[7]`` and ``[8]`` (-3.6 ps at worst).
+       ``[2]``, ``[3]``, ``[7]`` and ``[8]`` (-3.6 ps at worst). Final
+       (``route-11``, whole sign-off run): hold met at every corner, +5.6 ps
+       at FF, after the routed ECO's hold buffers and a second swap ECO.
    * - DR-29
      - Clock figures at the tree stage read 170 to 216 ps above the routed
        ones, and unevenly by sink, so SRAM taps set there land 45 ps or more
@@ -297,7 +299,9 @@ requirements and the plan. Each finding and what became of it:
        by 48.3 and 54.1 ps. Routed (``route-10``, runs/route-10.rst): skew
        74.8 ps at SS and 65.3 ps at FF, SRAM clocks 11.5 to 32.5 ps ahead at
        SS and 2.5 to 25.6 ps at FF, against 80.5 ps and 11.9 to 27.1 ps
-       after the global route of the same tree (``grt-10n``).
+       after the global route of the same tree (``grt-10n``). Final
+       (``route-11``, after the routed ECO split 13 wide leaves): 74.5 ps
+       and 61.2 ps, SRAM clocks 11.5 to 33.1 ps and 2.5 to 25.8 ps ahead.
    * - DR-30
      - Placement regions are fences. Cells added after the floorplan (about
        16,400 tree, hold and SRAM input cells in ``route-6``) and the root
@@ -313,8 +317,8 @@ requirements and the plan. Each finding and what became of it:
      - ``place-10``: the placement picture by unit (runs/placed.png) and
        the domains' register boxes; the tree figures after global route in
        ``grt-10`` (runs/place-8.rst); the routed picture with the trunk
-       and the domains' boxes of ``route-10`` (runs/routed.png,
-       runs/route-10.rst).
+       and the domains' boxes of ``route-10`` (runs/route-10.rst); the
+       final picture of ``route-11`` (runs/routed.png).
    * - DR-31
      - The trunk share cannot be judged before detailed routing: the rule
        report reads global-route guides without pin access, and a shorter
@@ -325,7 +329,7 @@ requirements and the plan. Each finding and what became of it:
      - ``route-10``: 92.49% of 14,142.3 um on M5 to M7, missed; the nets and
        segments below M5 are listed by ``make report-trunk-layers``
        (runs/route-10.rst), mostly the short nets between levels below the
-       root gates.
+       root gates. ``route-11``: 92.28% of 14,595.3 um, missed.
 
 Egress output stage review
 --------------------------

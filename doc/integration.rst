@@ -29,22 +29,27 @@ cell says that it is not yet measured.
    * - run
      - flow and RTL
      - what it is
+   * - ``route-11``
+     - flow of ``9bc0d9a``, RTL of ``bc27aae``
+     - the latest layout: ``route-10`` through the routed ECO and a second
+       threshold-voltage ECO, then fill, GDS, the whole ``signoff`` run, the
+       project's reports and the hand-off views
    * - ``route-10``
      - flow of ``4f66f6e``, RTL of ``bc27aae``
-     - the latest routed layout, with its ECO, fill, GDS, the whole
-       ``signoff`` run and the project's clock and product-rule reports
+     - the routed layout that ``route-11`` starts from, quoted where the
+       routed ECO cannot change a figure (pins, grid, outline, reserved
+       tracks)
    * - ``route-6``
      - flow and RTL of ``a821ac6``
-     - the routed layout before it, quoted only where ``route-10`` has no
-       figure yet
+     - an earlier routed layout, quoted only where neither has a figure
    * - model tests
      - reference model at the head
      - the model's own tests, including its two expected failures
 
-``route-10`` is built by the flow at the head. Since ``4f66f6e`` the head has
-added reports, the current hand-off views and their check (below) and a
-routed ECO with buffer insertion (``make eco-route``). That ECO is not part of
-``make finish`` and has not been applied to ``route-10``.
+``route-11`` is built by the flow at the head. Its routed ECO adds and
+resizes cells in free rows and routes the changed nets again; it moves no
+placed cell, pin or grid shape, so the pin map, the grid and the reserved
+tracks measured on ``route-10`` hold for ``route-11``.
 
 The ``route-6`` figures still quoted come from an older flow, so they can
 change once measured on ``route-10``. That flow differs in these points:
@@ -176,7 +181,7 @@ states pass through two-flop synchronizers, and the words are read only once
 the synchronized write pointer shows them written. Every crossing is
 bounded by a maximum delay of one core period (941 ps) with clock latency
 ignored, in both directions, and has no hold check. The crossing check of
-the whole ``signoff`` run passes on ``route-10``.
+the whole ``signoff`` run passes on ``route-11``.
 
 Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV on cells and
 wires and 10% on the SRAMs, whose only view is typical.
@@ -212,12 +217,12 @@ Port budgets count from the mean clock arrival at the block's registers:
      - static
      - held at 0 in ``func`` and at 1 in ``shift``
 
-With these constraints the whole ``signoff`` run of ``route-10`` meets setup
-at SS in ``func`` by 4.5 ps. Hold misses at FF only (see Open items).
+With these constraints the whole ``signoff`` run of ``route-11`` meets setup
+at SS in ``func`` by 7.1 ps and hold at FF by 5.6 ps.
 
 The Liberty models carry the block's insertion delay in their arcs, so the
 chip balances its clocks to the models and not to the pins. The figures below
-are measured on the routed database of ``route-10`` with the extracted wires
+are measured on the final database of ``route-11`` with the extracted wires
 read back. The port register figures come from the clock check of the whole
 ``signoff`` run, the others from the project's clock report.
 
@@ -226,35 +231,35 @@ read back. The port register figures come from the clock check of the whole
 
    * - figure
      - target
-     - ``route-10`` at SS
-     - ``route-10`` at FF
+     - ``route-11`` at SS
+     - ``route-11`` at FF
    * - ``clk_core`` insertion, min, mean, max
      - 350 ps at SS
-     - 426.7, 451.0, 501.5 ps
-     - 274.4, 291.5, 339.6 ps
+     - 427.0, 451.3, 501.4 ps
+     - 274.6, 291.7, 335.7 ps
    * - ``clk_core`` skew, SRAMs included
      - 80 ps
-     - 74.8 ps
-     - 65.3 ps
+     - 74.5 ps
+     - 61.2 ps
    * - SRAM clocks ahead of their registers
      - 0 to 40 ps
-     - 11.5 to 32.5 ps, every SRAM
-     - 2.5 to 25.6 ps
+     - 11.5 to 33.1 ps, every SRAM
+     - 2.5 to 25.8 ps
    * - ``clk_core`` port registers from the mean arrival
      - 47.05 ps
-     - 20.3 ps
-     - 16.5 ps
+     - 17.7 ps
+     - 9.4 ps
    * - ``clk_fft`` insertion and skew
      - 350 ps, 80 ps
-     - 256.5 ps, 14.0 ps
-     - 148.4 ps, 10.8 ps
+     - 257.5 ps, 14.7 ps
+     - 149.0 ps, 10.9 ps
    * - clock trunk on M5 to M7
      - 95% of its length
-     - 92.49% of 14,142.3 um over 618 nets
+     - 92.28% of 14,595.3 um over 618 nets
      -
 
 Skew, the SRAM leads and the port registers meet their targets. The
-``clk_core`` insertion stays 151.5 ps over its target, because every segment
+``clk_core`` insertion stays 151.4 ps over its target, because every segment
 of the tree, from the south-edge pin through the feed and the lines to the
 gates down to the four levels, is over its share (*Cimbalom-MUD
 specification*, Clocks).
@@ -340,7 +345,7 @@ Each ``SDFH`` flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and a chain of odd length delivers its pattern
 inverted. The counts are those the flow reported when it stitched the
 placement that ``route-10`` was built from, and the polarities follow from
-them. Shift through all 16 chains passed in simulation of the ``route-10``
+them. Shift through all 16 chains passed in simulation of the ``route-11``
 final netlist (``make scan-sim``), with the same lengths and polarities.
 
 Top-level grid
@@ -391,10 +396,12 @@ on free tracks, 0.216 um M5 straps and M1 and M2 rails.
    * - static drop, sign-off
      - 1.79% (11.3 mV) on VDD, 1.64% (10.3 mV) on VSS, both worst at the
        coefficient SRAM
-     - whole ``signoff`` run of ``route-10``
+     - whole ``signoff`` run of ``route-11``
 
 The feed points were generated from the ``route-6`` database. ``route-10``
-has its M7 wires at the same places, so the same points serve it. A chip
+and ``route-11`` have their M7 wires at the same places, so the same points
+serve them; regenerated from ``route-11`` (``make feed-points``) they are
+unchanged. A chip
 grid at another offset moves the feed points along the M7 wires, and the
 drop analysis then has to be run again. The feed-point coordinates are kept
 with the sign-off configuration and are regenerated from each final
@@ -439,7 +446,8 @@ spacing on each side open, so a router that reads only the abstract can use
 them. The openings are taken from the layout's own reservations, and the
 hand-off check fails an abstract in which any reserved track is obstructed
 or narrowed, or which has an opening elsewhere. The ``route-6`` abstract
-leaves all 1,828 tracks open, and so does the ``route-10`` abstract.
+leaves all 1,828 tracks open, and so do the ``route-10`` and ``route-11``
+abstracts.
 
 Power
 -----
@@ -456,21 +464,21 @@ Idle is the time between DMRS occasions with both clocks running.
      - value
      - run
    * - sign-off power check, full load
-     - 71.2 mW in the cells (14.2 mW of it in the clock tree), 100.1 mW in
-       the SRAMs, 171.3 mW in all
-     - whole ``signoff`` run of ``route-10``
+     - 71.6 mW in the cells (14.6 mW of it in the clock tree), 100.1 mW in
+       the SRAMs, 171.7 mW in all
+     - whole ``signoff`` run of ``route-11``
    * - standard cells at full load
-     - 69.29 mW
-     - ``route-10``
+     - 69.65 mW
+     - ``route-11``
    * - standard cells at idle
-     - 7.57 mW, of which 5.56 mW leakage
-     - ``route-10``
+     - 7.66 mW, of which 5.58 mW leakage
+     - ``route-11``
    * - idle against full load (limit 15%)
-     - 10.92%
-     - ``route-10``
+     - 11.00%
+     - ``route-11``
    * - SRAMs at full load and at idle, same activity
      - 32.93 mW and 32.86 mW
-     - ``route-10``
+     - ``route-11``
 
 The two SRAM figures come from different methods and have not been
 reconciled. The idle figure holds the SRAM read data between reads, as the
@@ -567,8 +575,8 @@ check at the top level with these models is therefore optimistic by as much
 as the earliest path to an output runs ahead of the latest (see Known
 limitations).
 
-The ``route-10`` views pass the check, with 575 arcs in each model and a
-median clock to output of 554.7 ps at SS, 418.2 ps at TT and 343.8 ps at FF;
+The ``route-11`` views pass the check, with 575 arcs in each model and a
+median clock to output of 554.9 ps at SS, 418.3 ps at TT and 343.7 ps at FF;
 the largest difference from the layout is +21.8 ps at SS, +14.1 ps at TT and
 +9.9 ps at FF, all on ``m_axis_tdata`` clock to output.
 
@@ -594,10 +602,12 @@ moves them and needs the analysis again.
 Open items
 ----------
 
-The whole ``signoff`` run of ``route-10`` passed 24 checks and left three
-open (slack, clocks and electrical). Its static drop is within the limit. The
-run still ended in a failure of the ir check, because the excuse for the
-drop of ``route-6`` was still listed, and that excuse has since been removed.
+The whole ``signoff`` run of ``route-11`` ended SIGNOFF PASS: 28 checks
+passed and none is open. Setup is met by 7.1 ps at SS, hold by 5.6 ps at
+FF, the clock slew at the registers is 52.3 ps against 60 ps, no pin is
+over the 0.32 ns slew limit, and the static drop is 1.79% on VDD and 1.64%
+on VSS. The items below are the project's own targets that stay missed, and
+the test figures under their bars.
 
 .. list-table::
    :header-rows: 1
@@ -607,49 +617,33 @@ drop of ``route-6`` was still listed, and that excuse has since been removed.
      - limit
      - run
    * - ``clk_core`` insertion at SS
-     - 501.5 ps, missed after three attempts
+     - 501.4 ps, missed after three attempts
      - 350 ps
-     - ``route-10``
+     - ``route-11``
    * - clock trunk on M5 to M7
-     - 92.49%
+     - 92.28%
      - 95%
-     - ``route-10``
-   * - hold
-     - -3.6 ps at FF on the first flops of the chains from ``scan_in[1]``,
-       ``[2]``, ``[3]``, ``[7]`` and ``[8]``, all egress entries (worst
-       ``u_egress/entry_data[204]``), in ``func`` and ``shift``. +12.2 ps
-       at SS and +3.8 ps at TT.
-     - 0 ps
-     - whole ``signoff`` run of ``route-10``
-   * - clock slew at the register clock pins
-     - 165.7 ps on 58 of 19,627 pins, worst behind a leaf buffer whose 25
-       registers span 54.6 x 81.8 um
-     - 60 ps at TT
-     - whole ``signoff`` run of ``route-10``
-   * - slew over 0.32 ns
-     - 86 pins at SS, 102 at TT, 146 at FF, worst 0.380 ns at FF on a load
-       of a 129-pin despreader net driven by an SLVT ``BUFx10``
-     - 0 pins
-     - whole ``signoff`` run of ``route-10``
+     - ``route-11``
    * - project report self-test
      - 9 of 10 faults caught
      - every fault
-     - ``route-6``, its trunk case shows only once the trunk check passes
+     - its trunk case shows only once the trunk check passes
    * - mutation survivors
      - 28 of 30 and 18 of 20 caught
      - 85% and 70%
      - ``signoff`` mutants on ``bc27aae``. The four survivors are proved
        unobservable outside CI, and the leak-step proof rests on Yices.
 
-The clock slew miss comes from the tree's leaf clusters, which are grouped
-by count with no bound on their diameter. A threshold-voltage swap cannot add
-the hold delay or speed up a driver that is already SLVT. The routed ECO with
-buffer insertion (``make eco-route``) is meant for all three misses. On a copy
-of ``route-10`` its repair took hold to +5.0 ps in the flow's analysis and
-the slew misses from 146 to 42 pins, all 42 on the 129-pin net, but its
-detailed route has not yet completed. Constraining the clock tree's nets
-above the leaves to M5 to M7 in global route is the fix to try next for the
-trunk share, and has not been run.
+The hold, clock slew and pin slew misses of ``route-10`` were mended by the
+routed ECO and the second threshold-voltage ECO of ``make finish``: the
+wide clock leaves were split into groups of at most 40 um half perimeter,
+slow nets were split and buffered, hold buffers were added, and 34 cells
+went to a slower flavour where hold on the split leaves' registers read
+-4.2 ps at FF once routed (runs/route-11.rst). Constraining the clock
+tree's nets above the leaves to M5 to M7 in global route, named earlier as
+the next fix for the trunk share, is already in place: the database gives
+clock nets M5 to M7 as their global-route layers, so the wiring below M5
+comes from the detailed route, for a cause not yet found.
 
 Known limitations
 -----------------
@@ -684,19 +678,19 @@ Known limitations
    * - The Liberty models carry only the latest clock to output, so a hold
        check at the top level with them is optimistic by the amount the
        earliest path runs ahead.
-     - earliest clock to output up to 30.4 ps below the latest at SS,
-       21.5 ps at TT and 16.2 ps at FF
-     - hand-off check of ``route-10``
+     - earliest clock to output up to 30.3 ps below the latest at SS,
+       21.4 ps at TT and 16.1 ps at FF
+     - hand-off check of ``route-11``
    * - SRAM timing rests on typical-only views with a 10% derate.
      - clock to output 218 ps (240 ps derated), setup and hold 50 ps
      - *Cimbalom-MUD specification*, Timing budget
    * - Cell count is close to the size limit, so any closure change to the
        RTL must stay under it.
      - 144,019 logic cells of 150,000
-     - whole ``signoff`` run of ``route-10``
+     - whole ``signoff`` run of ``route-11``
    * - Sign-off drc draws only part of the layout.
      - passes on 173 of 864 windows
-     - whole ``signoff`` run of ``route-10``
+     - whole ``signoff`` run of ``route-11``
    * - The kit's RVT fast-corner Liberty has XOR, XNOR and half-adder arcs
        that the slow-corner file lacks, so a session with both corners can
        differ from one with a single corner on paths through those cells.

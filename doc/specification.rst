@@ -445,6 +445,16 @@ its budget by the flow's own tree stage (``flow/cts_pre.tcl``):
 * delay cells (SLVT BUFx2, about 15 ps) in front of each branch that is
   early against its latest sibling.
 
+The tree stage bounds a leaf by its register count only, and a leaf whose
+registers spread over the banks they serve gives them a slow edge
+(``route-10``: 170.2 ps at SS over 54.6 x 81.8 um, against sign-off's 60 ps
+at TT). The routed ECO (``flow/eco_route.tcl``) therefore splits every leaf
+that drives registers alone and has an edge over 50 ps at SS into groups of
+at most 40 um half perimeter; each group away from the buffer gets a copy of
+it at its centroid on the same input net, so no register changes its number
+of levels (``route-11``: 13 leaves, 38 copies, no register pin over the
+limit).
+
 The SRAM clock pins are left out of the tree and each hangs on the line of
 the unit that drives most of its inputs. Its clock is set 0 to 40 ps ahead of
 the mean arrival at those registers at SS (20 ps aimed at), which bounds
