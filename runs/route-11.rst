@@ -219,4 +219,5 @@ good database fails the trunk check.
 
 These views were written while the documents of this record were being
 edited, so their manifest names ``9bc0d9a`` as modified; no flow file
-differed from ``9bc0d9a``.
+differed from ``9bc0d9a``. ``make views-selftest`` on the same database:
+57 cases passed, 0 failed.
