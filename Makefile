@@ -48,22 +48,32 @@ synth: platform
 floorplan: synth
 	$(ORFS) floorplan
 
+# The placement checks run once for each placement (3_6_place_checks.done).
 place: floorplan
 	$(ORFS) place
-	$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_5_place_dp
-	$(MAKE) --no-print-directory report-timing CHECK_STAGE=3_5_place_dp REPORT_MODE=func
+	@if [ ! -f $(RESULTS)/3_6_place_checks.done ] || [ $(RESULTS)/3_place.odb -nt $(RESULTS)/3_6_place_checks.done ]; then \
+		$(MAKE) --no-print-directory check-floorplan CHECK_STAGE=3_5_place_dp && \
+		$(MAKE) --no-print-directory report-timing CHECK_STAGE=3_5_place_dp REPORT_MODE=func && \
+		touch $(RESULTS)/3_6_place_checks.done; \
+	fi
 
 # The tree's branches and SRAM clocks are balanced again on a global route of
-# the tree, in a session of its own, which rewrites 4_cts.odb.
-cts: platform
+# the tree, in a session of its own, which rewrites 4_cts.odb. It runs once
+# for each tree: 4_2_clock_balance.done marks a balanced 4_cts.odb.
+cts: place
 	$(ORFS) cts
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_balance.tcl) RUN_LOG_NAME_STEM=4_2_clock_balance
-	$(MAKE) --no-print-directory report-timing CHECK_STAGE=4_1_cts REPORT_MODE=func
+	@if [ ! -f $(RESULTS)/4_2_clock_balance.done ] || [ $(RESULTS)/4_1_cts.odb -nt $(RESULTS)/4_2_clock_balance.done ]; then \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_balance.tcl) RUN_LOG_NAME_STEM=4_2_clock_balance && \
+		touch $(RESULTS)/4_2_clock_balance.done && \
+		$(MAKE) --no-print-directory report-timing CHECK_STAGE=4_1_cts REPORT_MODE=func; \
+	fi
 
-grt: platform
+# Each stage needs the one before it, so that make signoff on a clean
+# checkout builds every stage in order; ORFS skips what is up to date.
+grt: cts
 	$(ORFS) grt
 
-route: platform
+route: grt
 	$(ORFS_ROUTE) route
 
 finish: eco-final
