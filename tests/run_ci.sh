@@ -35,6 +35,9 @@ signoff_step() {
 # MODEL
 step model python3 -m pytest -q tests/model
 
+# OPEN ITEMS OF THE OWN SIGN-OFF CHECKS (tests/open_items.py)
+step open_items python3 -m pytest -q tests/open_items_test
+
 # FOUR-STATE RESET CHECK AND ITS SELF-TEST
 step four_state bash tests/four_state/run.sh
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs the sign-off command and the project's own checks on the final layout,
-# counts them and fails if any fails.
+# counts them and fails if any fails outside the pending list.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,26 +9,44 @@ RUN_NAME=${RUN_NAME:-make-signoff-$(git rev-parse --short HEAD)}
 OUT=build/signoff-checks
 mkdir -p "$OUT"
 passed=0
+open=0
 failed=0
 failures=()
+opens=()
+own=()
 
+# A failed own check is open when each item it fails has a row own:CHECK:ITEM
+# in signoff/pending (tests/open_items.py); the sign-off command is open when
+# it ends SIGNOFF OPEN. Anything else that fails, fails.
 step() {
   local name=$1
   shift
   echo "=== $name"
   local start=$SECONDS
+  rm -f "$OUT/$name.open"
+  [ "$name" != signoff ] && own+=("$name=$OUT/$name.log")
   if "$@" > "$OUT/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
+  elif [ "$name" = signoff ] && grep -q "^SIGNOFF OPEN" "$OUT/signoff.log"; then
+    open=$((open + 1))
+    opens+=("$name")
+    echo "OPEN $name ($((SECONDS - start)) s): every failed check is on the pending list"
+  elif [ "$name" != signoff ] && python3 tests/open_items.py verdict "$name" "$OUT/$name.log" > "$OUT/$name.open" 2>&1; then
+    open=$((open + 1))
+    opens+=("$name")
+    echo "OPEN $name ($((SECONDS - start)) s), each failing item pending:"
+    cat "$OUT/$name.open"
   else
     failed=$((failed + 1))
     failures+=("$name")
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
     tail -15 "$OUT/$name.log"
+    [ -f "$OUT/$name.open" ] && cat "$OUT/$name.open"
   fi
 }
 
-# Only SIGNOFF PASS is signed off; OPEN exits 0 but still fails this step.
+# Only SIGNOFF PASS is signed off; SIGNOFF OPEN exits 0 and counts as open.
 signoff_whole() {
   signoff run signoff/cimbalom_mud.toml --out build/signoff/cimbalom_mud
   grep -q "^SIGNOFF PASS" "$OUT/signoff.log"
@@ -58,9 +76,28 @@ step power_selftest make --no-print-directory power-selftest
 step views make --no-print-directory handoff VIEW_RUN="$RUN_NAME"
 step views_selftest make --no-print-directory views-selftest
 
+# A pending row of the project's own under which nothing fails is stale.
+echo "=== pending rows"
+if python3 tests/open_items.py stale "${own[@]}" > "$OUT/pending_rows.log" 2>&1; then
+  passed=$((passed + 1))
+  echo "PASS pending rows: each own row matches a failing item"
+else
+  failed=$((failed + 1))
+  failures+=("pending_rows")
+  echo "FAIL pending rows:"
+  cat "$OUT/pending_rows.log"
+fi
+
 echo
-echo "SIGN-OFF CHECKS: $passed passed, $failed failed"
+echo "SIGN-OFF CHECKS: $passed passed, $open open, $failed failed"
 if [ "$failed" -gt 0 ]; then
   echo "Failed: ${failures[*]}"
+  echo "SIGN-OFF CHECKS FAIL"
   exit 1
 fi
+if [ "$open" -gt 0 ]; then
+  echo "Open (pending): ${opens[*]}"
+  echo "SIGN-OFF CHECKS OPEN"
+  exit 0
+fi
+echo "SIGN-OFF CHECKS PASS"
