@@ -100,9 +100,14 @@ eco: route
 # that pin's cell are released and the route runs again, at most
 # ECO_ROUTE_TRIES times; each try's log is kept. It runs again whenever
 # the timing ECO is newer.
+# ECO_TRUNK_GUIDES = 1 moves the clock trunk's guides out of the M6 supply
+# bands in the repair step (flow/trunk_guides.tcl); it is off until a whole
+# sign-off run has passed on a layout made with it (trial route-12).
 ECO_ROUTE_CORES ?= 6
-ECO_ROUTE_TRIES ?= 4
-ECO_ROUTE_RUN = LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/eco_route.tcl)
+ECO_ROUTE_TRIES ?= 6
+ECO_TRUNK_GUIDES ?= 0
+ECO_ROUTE_RUN = LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) ECO_TRUNK_GUIDES=$(ECO_TRUNK_GUIDES) \
+	run RUN_SCRIPT=$(abspath flow/eco_route.tcl)
 eco-route: eco
 	@if [ ! -f $(RESULTS)/5_6_eco_route.odb ] || [ $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_6_eco_route.odb ]; then \
 		rm -f $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_7_eco_release.txt && \

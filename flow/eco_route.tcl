@@ -4,6 +4,7 @@
 # without the timing data and parasitics of the repair (ECO_ROUTE_STEP=repair).
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(ECO_ROUTE_STEP)
+set flow_dir [file dirname [file normalize [info script]]]
 
 proc eco_figures {label} {
   sta::find_timing -full_update
@@ -393,6 +394,25 @@ if {$step eq "repair"} {
   utl::info FLW 1005 "[dict size $changed_nets] nets changed, $destroyed wires removed."
 
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  # CLOCK TRUNK GUIDES
+  # Trunk segments that the guides put in an M6 supply band move to the
+  # nearest row outside it, and their nets are routed again
+  # (flow/trunk_guides.tcl), unless ECO_TRUNK_GUIDES is 0.
+  if {$::env(ECO_TRUNK_GUIDES)} {
+    source [file join $flow_dir clock_trunk.tcl]
+    source [file join $flow_dir trunk_guides.tcl]
+    set trunk {}
+    foreach port [clock_ports $block] {
+      set network [clock_network $block $port]
+      foreach net [dict get $network nets] {
+        if {$net ni [dict get $network leaves]} {
+          lappend trunk $net
+        }
+      }
+    }
+    trunk_guides_out_of_bands $block $trunk
+  }
   orfs_write_db $::env(RESULTS_DIR)/5_6_eco_grt.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_6_eco_grt.sdc
   exit
