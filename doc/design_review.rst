@@ -329,7 +329,12 @@ requirements and the plan. Each finding and what became of it:
      - ``route-10``: 92.49% of 14,142.3 um on M5 to M7, missed; the nets and
        segments below M5 are listed by ``make report-trunk-layers``
        (runs/route-10.rst), mostly the short nets between levels below the
-       root gates. ``route-11``: 92.28% of 14,595.3 um, missed.
+       root gates. ``route-11``: 92.28% of 14,595.3 um, missed. Trial
+       ``route-12`` (runs/route-12.rst) traced most of the rest to trunk
+       segments that the global router put on M6 inside the M6 supply
+       groups, moved those guides out of them in the routed ECO and read
+       94.74% of 14,645.7 um, still missed; 752 um of the 872.6 um below
+       M5 lies within 1 um of a pin.
 
 Egress output stage review
 --------------------------

@@ -606,8 +606,13 @@ The whole ``signoff`` run of ``route-11`` ended SIGNOFF PASS: 28 checks
 passed and none is open. Setup is met by 7.1 ps at SS, hold by 5.6 ps at
 FF, the clock slew at the registers is 52.3 ps against 60 ps, no pin is
 over the 0.32 ns slew limit, and the static drop is 1.79% on VDD and 1.64%
-on VSS. The items below are the project's own targets that stay missed, and
-the test figures under their bars.
+on VSS. Hold at FF has 5.6 ps to spare; flat timing of a top with the
+block's netlist and parasitics can read hold a few ps worse than the block
+alone, so the chip's own flat analysis, not the Liberty model, should judge
+hold at the block's inputs and inside it. A second whole run with
+``signoff`` 1.6d on 2026-12-26 gave the same result and figures. The items
+below are the project's own targets that stay missed, and the test figures
+under their bars.
 
 .. list-table::
    :header-rows: 1
@@ -621,9 +626,9 @@ the test figures under their bars.
      - 350 ps
      - ``route-11``
    * - clock trunk on M5 to M7
-     - 92.28%
+     - 92.28%; 94.74% on trial ``route-12``, missed after three attempts
      - 95%
-     - ``route-11``
+     - ``route-11``, ``route-12``
    * - project report self-test
      - 9 of 10 faults caught
      - every fault
@@ -639,11 +644,12 @@ routed ECO and the second threshold-voltage ECO of ``make finish``: the
 wide clock leaves were split into groups of at most 40 um half perimeter,
 slow nets were split and buffered, hold buffers were added, and 34 cells
 went to a slower flavour where hold on the split leaves' registers read
--4.2 ps at FF once routed (runs/route-11.rst). Constraining the clock
-tree's nets above the leaves to M5 to M7 in global route, named earlier as
-the next fix for the trunk share, is already in place: the database gives
-clock nets M5 to M7 as their global-route layers, so the wiring below M5
-comes from the detailed route, for a cause not yet found.
+-4.2 ps at FF once routed (runs/route-11.rst). Most of the trunk's wiring
+below M5 came from trunk segments that the global router put on M6 inside
+the M6 supply groups, where the supply vias at every M5 strap take the free
+tracks; moving those guides out of the groups in the routed ECO raised the
+share to 94.74% on trial ``route-12`` (runs/route-12.rst), which has had no
+whole sign-off run, and what remains lies mostly at the trunk's pins.
 
 Known limitations
 -----------------

@@ -455,6 +455,20 @@ it at its centroid on the same input net, so no register changes its number
 of levels (``route-11``: 13 leaves, 38 copies, no register pin over the
 limit).
 
+The trunk rule counts every shape of a trunk net below M5. On ``route-11``,
+822 of the trunk's 1,229.7 um below M5 lay within 1 um of its 2,115 pins,
+about 0.39 um a pin, and most of the rest was M4 where the global router
+had put horizontal trunk segments on M6 inside an M6 supply group: the
+group's M5 to M6 vias take the free M6 tracks at every M5 strap, so the
+detailed router drops to M4 there. The routed ECO can move those guides to
+the nearest gcell rows outside the groups (``ECO_TRUNK_GUIDES``,
+``flow/trunk_guides.tcl``), which on trial ``route-12`` took the wiring
+below M5 to 872.6 um and the share to 94.74%; it stays off until a layout
+made with it has passed sign-off. Of what remains, 752 um lies within 1 um
+of a pin, so the share reaches 95% only with fewer trunk pins for the
+trunk's length, that is fewer and stronger cells in the levels above the
+leaves.
+
 The SRAM clock pins are left out of the tree and each hangs on the line of
 the unit that drives most of its inputs. Its clock is set 0 to 40 ps ahead of
 the mean arrival at those registers at SS (20 ps aimed at), which bounds

@@ -314,6 +314,17 @@ views and are estimates.
      - none
      - 0 violations
      - 22,508 (sign-off)
+   * - ``route-12``
+     - ``1049738`` flow with ``ECO_TRUNK_GUIDES=1``, ``bc27aae`` RTL
+     - ``route-11``'s routed ECO again with the trunk's guides out of the
+       M6 supply bands, second swap ECO, fill and GDS; no whole ``signoff``
+       run. Trunk share 94.74%
+     - +8.6 (flow's extraction, after the second swap ECO)
+     - 0
+     - +5.4 at FF (flow's extraction)
+     - none
+     - 0 violations
+     - not read
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,
@@ -321,6 +332,6 @@ route-3), cts-3.rst (place-5, cts-3, grt-3 and the tree trials),
 route-4.rst, route-5.rst (place-6 to route-5), ir-1.rst (grid trial),
 route-6.rst (place-7 to route-6), cts-6.rst (tree trial), ir-2.rst (cause
 of the drop of route-6), place-8.rst (place-8 to grt-10), cts-8.rst (tree
-trials and grt-10n), route-10.rst, route-11.rst and mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
+trials and grt-10n), route-10.rst, route-11.rst, route-12.rst and mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
 own mode (both test inputs free); grt-2 timing uses global-route
 estimates.
