@@ -24,32 +24,40 @@ step() {
   echo "=== $name"
   local start=$SECONDS
   rm -f "$OUT/$name.open"
+  "$@" > "$OUT/$name.log" 2>&1
+  verdict "$name" $? $((SECONDS - start))
+}
+
+verdict() {
+  local name=$1 rc=$2 secs=$3
   [ "$name" != signoff ] && own+=("$name=$OUT/$name.log")
-  if "$@" > "$OUT/$name.log" 2>&1; then
+  if [ "$rc" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    echo "PASS $name ($secs s)"
   elif [ "$name" = signoff ] && grep -q "^SIGNOFF OPEN" "$OUT/signoff.log"; then
     open=$((open + 1))
     opens+=("$name")
-    echo "OPEN $name ($((SECONDS - start)) s): every failed check is on the pending list"
+    echo "OPEN $name ($secs s): every failed check is on the pending list"
   elif [ "$name" != signoff ] && python3 tests/open_items.py verdict "$name" "$OUT/$name.log" > "$OUT/$name.open" 2>&1; then
     open=$((open + 1))
     opens+=("$name")
-    echo "OPEN $name ($((SECONDS - start)) s), each failing item pending:"
+    echo "OPEN $name ($secs s), each failing item pending:"
     cat "$OUT/$name.open"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+    echo "FAIL $name ($secs s), last lines of $OUT/$name.log:"
     tail -15 "$OUT/$name.log"
     [ -f "$OUT/$name.open" ] && cat "$OUT/$name.open"
   fi
 }
 
-# Only SIGNOFF PASS is signed off; SIGNOFF OPEN exits 0 and counts as open.
+# The whole run records its figures in runs/signoff.csv. Only SIGNOFF PASS is
+# signed off; SIGNOFF OPEN exits 0 and counts as open.
+SIGNOFF_CORES=${SIGNOFF_CORES:-10}
 signoff_whole() {
-  signoff run signoff/cimbalom_mud.toml --out build/signoff/cimbalom_mud
-  grep -q "^SIGNOFF PASS" "$OUT/signoff.log"
+  signoff run signoff/cimbalom_mud.toml --record -j "$SIGNOFF_CORES" --out build/signoff/cimbalom_mud &&
+    grep -q "^SIGNOFF PASS" "$OUT/signoff.log"
 }
 
 # The committed feed points must be the ones of this layout.
@@ -58,11 +66,18 @@ feed_points() {
     git diff --exit-code signoff/cimbalom_mud.sources.toml
 }
 
-# SIGN-OFF COMMAND
-step signoff signoff_whole
+# The feed points come first, since the sign-off run reads them.
+step feed_points feed_points
+
+# SIGN-OFF COMMAND, in the background while the own checks run: its ir check
+# alone takes about an hour.
+echo "=== signoff (in the background)"
+signoff_start=$SECONDS
+rm -f "$OUT/signoff.open"
+signoff_whole > "$OUT/signoff.log" 2>&1 &
+signoff_pid=$!
 
 # OWN CHECKS
-step feed_points feed_points
 step four_state bash tests/four_state/run.sh
 step scan bash tests/scan/run.sh "$RESULTS/6_final.v" build/signoff-checks/scan
 step scan_selftest bash tests/scan/selftest.sh "$RESULTS/6_final.v" build/signoff-checks/scan_selftest
@@ -75,6 +90,10 @@ step power make --no-print-directory power-ratio
 step power_selftest make --no-print-directory power-selftest
 step views make --no-print-directory handoff VIEW_RUN="$RUN_NAME"
 step views_selftest make --no-print-directory views-selftest
+
+echo "=== signoff"
+wait "$signoff_pid"
+verdict signoff $? $((SECONDS - signoff_start))
 
 # A pending row of the project's own under which nothing fails is stale.
 echo "=== pending rows"
