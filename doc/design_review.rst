@@ -286,6 +286,8 @@ requirements and the plan. Each finding and what became of it:
        ``[2]``, ``[3]``, ``[7]`` and ``[8]`` (-3.6 ps at worst). Final
        (``route-11``, whole sign-off run): hold met at every corner, +5.6 ps
        at FF, after the routed ECO's hold buffers and a second swap ECO.
+       Release (``route-13``, whole sign-off run of ``make signoff``): hold
+       met at every corner, +4.9 ps at FF.
    * - DR-29
      - Clock figures at the tree stage read 170 to 216 ps above the routed
        ones, and unevenly by sink, so SRAM taps set there land 45 ps or more
@@ -302,6 +304,8 @@ requirements and the plan. Each finding and what became of it:
        after the global route of the same tree (``grt-10n``). Final
        (``route-11``, after the routed ECO split 13 wide leaves): 74.5 ps
        and 61.2 ps, SRAM clocks 11.5 to 33.1 ps and 2.5 to 25.8 ps ahead.
+       Release (``route-13``, runs/route-13.rst): 74.3 ps and 61.2 ps, SRAM
+       clocks 11.3 to 30.8 ps and 2.3 to 23.8 ps ahead.
    * - DR-30
      - Placement regions are fences. Cells added after the floorplan (about
        16,400 tree, hold and SRAM input cells in ``route-6``) and the root
@@ -318,7 +322,8 @@ requirements and the plan. Each finding and what became of it:
        the domains' register boxes; the tree figures after global route in
        ``grt-10`` (runs/place-8.rst); the routed picture with the trunk
        and the domains' boxes of ``route-10`` (runs/route-10.rst); the
-       final picture of ``route-11`` (runs/routed.png).
+       final pictures of ``route-11`` (runs/routed.png) and of the release,
+       ``route-13`` (runs/route-13.png).
    * - DR-31
      - The trunk share cannot be judged before detailed routing: the rule
        report reads global-route guides without pin access, and a shorter
@@ -334,7 +339,8 @@ requirements and the plan. Each finding and what became of it:
        segments that the global router put on M6 inside the M6 supply
        groups, moved those guides out of them in the routed ECO and read
        94.74% of 14,645.7 um, still missed; 752 um of the 872.6 um below
-       M5 lies within 1 um of a pin.
+       M5 lies within 1 um of a pin. Release (``route-13``, without the
+       guide move): 92.40% of 14,676.5 um, missed.
 
 Egress output stage review
 --------------------------

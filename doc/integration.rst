@@ -29,15 +29,19 @@ cell says that it is not yet measured.
    * - run
      - flow and RTL
      - what it is
+   * - ``route-13``
+     - flow of ``7089111``, RTL of ``bc27aae``
+     - release 1.0: every stage from synthesis to GDS built by ``make
+       signoff`` on a clean checkout, with the whole ``signoff`` run, the
+       project's reports and the hand-off views
    * - ``route-11``
      - flow of ``9bc0d9a``, RTL of ``bc27aae``
-     - the latest layout: ``route-10`` through the routed ECO and a second
-       threshold-voltage ECO, then fill, GDS, the whole ``signoff`` run, the
-       project's reports and the hand-off views
+     - the signed-off layout before the release, built in stages; quoted
+       only for comparisons
    * - ``route-10``
      - flow of ``4f66f6e``, RTL of ``bc27aae``
-     - the routed layout that ``route-11`` starts from, quoted where the
-       routed ECO cannot change a figure (pins, grid, outline, reserved
+     - the routed layout that ``route-11`` starts from, quoted where no
+       later stage can change a figure (pins, grid, outline, reserved
        tracks)
    * - ``route-6``
      - flow and RTL of ``a821ac6``
@@ -46,10 +50,13 @@ cell says that it is not yet measured.
      - reference model at the head
      - the model's own tests, including its two expected failures
 
-``route-11`` is built by the flow at the head. Its routed ECO adds and
-resizes cells in free rows and routes the changed nets again; it moves no
-placed cell, pin or grid shape, so the pin map, the grid and the reserved
-tracks measured on ``route-10`` hold for ``route-11``.
+``route-13`` is built by the flow at the head. Its floorplan, pins and
+grid are those of ``route-10``, since the floorplan stage is the same and
+keeps the frozen outline; its routed ECO adds and resizes cells in free rows
+and routes the changed nets again and moves no placed cell, pin or grid
+shape. So the pin map, the grid and the reserved tracks measured on
+``route-10`` hold for ``route-13``, whose hand-off check reads the same
+pins, supply shapes and open tracks.
 
 The ``route-6`` figures still quoted come from an older flow, so they can
 change once measured on ``route-10``. That flow differs in these points:
@@ -181,7 +188,7 @@ states pass through two-flop synchronizers, and the words are read only once
 the synchronized write pointer shows them written. Every crossing is
 bounded by a maximum delay of one core period (941 ps) with clock latency
 ignored, in both directions, and has no hold check. The crossing check of
-the whole ``signoff`` run passes on ``route-11``.
+the whole ``signoff`` run passes on ``route-13``.
 
 Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV on cells and
 wires and 10% on the SRAMs, whose only view is typical.
@@ -217,12 +224,12 @@ Port budgets count from the mean clock arrival at the block's registers:
      - static
      - held at 0 in ``func`` and at 1 in ``shift``
 
-With these constraints the whole ``signoff`` run of ``route-11`` meets setup
-at SS in ``func`` by 7.1 ps and hold at FF by 5.6 ps.
+With these constraints the whole ``signoff`` run of ``route-13`` meets setup
+at SS in ``func`` by 6.1 ps and hold at FF by 4.9 ps.
 
 The Liberty models carry the block's insertion delay in their arcs, so the
 chip balances its clocks to the models and not to the pins. The figures below
-are measured on the final database of ``route-11`` with the extracted wires
+are measured on the final database of ``route-13`` with the extracted wires
 read back. The port register figures come from the clock check of the whole
 ``signoff`` run, the others from the project's clock report.
 
@@ -231,31 +238,31 @@ read back. The port register figures come from the clock check of the whole
 
    * - figure
      - target
-     - ``route-11`` at SS
-     - ``route-11`` at FF
+     - ``route-13`` at SS
+     - ``route-13`` at FF
    * - ``clk_core`` insertion, min, mean, max
      - 350 ps at SS
-     - 427.0, 451.3, 501.4 ps
-     - 274.6, 291.7, 335.7 ps
+     - 427.2, 451.1, 501.5 ps
+     - 274.5, 291.5, 335.7 ps
    * - ``clk_core`` skew, SRAMs included
      - 80 ps
-     - 74.5 ps
+     - 74.3 ps
      - 61.2 ps
    * - SRAM clocks ahead of their registers
      - 0 to 40 ps
-     - 11.5 to 33.1 ps, every SRAM
-     - 2.5 to 25.8 ps
+     - 11.3 to 30.8 ps, every SRAM
+     - 2.3 to 23.8 ps
    * - ``clk_core`` port registers from the mean arrival
      - 47.05 ps
-     - 17.7 ps
-     - 9.4 ps
+     - 19.9 ps
+     - 16.1 ps
    * - ``clk_fft`` insertion and skew
      - 350 ps, 80 ps
-     - 257.5 ps, 14.7 ps
-     - 149.0 ps, 10.9 ps
+     - 257.9 ps, 14.8 ps
+     - 149.3 ps, 11.0 ps
    * - clock trunk on M5 to M7
      - 95% of its length
-     - 92.28% of 14,595.3 um over 618 nets
+     - 92.40% of 14,676.5 um over 618 nets
      -
 
 Skew, the SRAM leads and the port registers meet their targets. The
@@ -345,7 +352,7 @@ Each ``SDFH`` flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and a chain of odd length delivers its pattern
 inverted. The counts are those the flow reported when it stitched the
 placement that ``route-10`` was built from, and the polarities follow from
-them. Shift through all 16 chains passed in simulation of the ``route-11``
+them. Shift through all 16 chains passed in simulation of the ``route-13``
 final netlist (``make scan-sim``), with the same lengths and polarities.
 
 Top-level grid
@@ -396,12 +403,12 @@ on free tracks, 0.216 um M5 straps and M1 and M2 rails.
    * - static drop, sign-off
      - 1.79% (11.3 mV) on VDD, 1.64% (10.3 mV) on VSS, both worst at the
        coefficient SRAM
-     - whole ``signoff`` run of ``route-11``
+     - whole ``signoff`` run of ``route-13``
 
-The feed points were generated from the ``route-6`` database. ``route-10``
-and ``route-11`` have their M7 wires at the same places, so the same points
-serve them; regenerated from ``route-11`` (``make feed-points``) they are
-unchanged. A chip
+The feed points were generated from the ``route-6`` database. ``route-10``,
+``route-11`` and ``route-13`` have their M7 wires at the same places, so the
+same points serve them; regenerated from ``route-13`` by ``make signoff``
+(``make feed-points``) they are unchanged. A chip
 grid at another offset moves the feed points along the M7 wires, and the
 drop analysis then has to be run again. The feed-point coordinates are kept
 with the sign-off configuration and are regenerated from each final
@@ -446,8 +453,8 @@ spacing on each side open, so a router that reads only the abstract can use
 them. The openings are taken from the layout's own reservations, and the
 hand-off check fails an abstract in which any reserved track is obstructed
 or narrowed, or which has an opening elsewhere. The ``route-6`` abstract
-leaves all 1,828 tracks open, and so do the ``route-10`` and ``route-11``
-abstracts.
+leaves all 1,828 tracks open, and so do the ``route-10``, ``route-11`` and
+``route-13`` abstracts.
 
 Power
 -----
@@ -464,21 +471,22 @@ Idle is the time between DMRS occasions with both clocks running.
      - value
      - run
    * - sign-off power check, full load
-     - 71.6 mW in the cells (14.6 mW of it in the clock tree), 100.1 mW in
-       the SRAMs, 171.7 mW in all
-     - whole ``signoff`` run of ``route-11``
+     - 71.6 mW in the cells, 100.2 mW in the SRAMs from the configuration's
+       macro power, 171.8 mW in all (``route-11``: 171.7 mW, 14.6 mW of it
+       in the clock tree)
+     - whole ``signoff`` run of ``route-13``
    * - standard cells at full load
-     - 69.65 mW
-     - ``route-11``
+     - 69.69 mW
+     - ``route-13``
    * - standard cells at idle
-     - 7.66 mW, of which 5.58 mW leakage
-     - ``route-11``
+     - 7.69 mW, of which 5.59 mW leakage
+     - ``route-13``
    * - idle against full load (limit 15%)
-     - 11.00%
-     - ``route-11``
+     - 11.04%
+     - ``route-13``
    * - SRAMs at full load and at idle, same activity
      - 32.93 mW and 32.86 mW
-     - ``route-11``
+     - ``route-13``
 
 The two SRAM figures come from different methods and have not been
 reconciled. The idle figure holds the SRAM read data between reads, as the
@@ -575,8 +583,8 @@ check at the top level with these models is therefore optimistic by as much
 as the earliest path to an output runs ahead of the latest (see Known
 limitations).
 
-The ``route-11`` views pass the check, with 575 arcs in each model and a
-median clock to output of 554.9 ps at SS, 418.3 ps at TT and 343.7 ps at FF;
+The ``route-13`` views pass the check, with 575 arcs in each model and a
+median clock to output of 554.0 ps at SS, 417.9 ps at TT and 343.4 ps at FF;
 the largest difference from the layout is +21.8 ps at SS, +14.1 ps at TT and
 +9.9 ps at FF, all on ``m_axis_tdata`` clock to output.
 
@@ -602,17 +610,17 @@ moves them and needs the analysis again.
 Open items
 ----------
 
-The whole ``signoff`` run of ``route-11`` ended SIGNOFF PASS: 28 checks
-passed and none is open. Setup is met by 7.1 ps at SS, hold by 5.6 ps at
-FF, the clock slew at the registers is 52.3 ps against 60 ps, no pin is
-over the 0.32 ns slew limit, and the static drop is 1.79% on VDD and 1.64%
-on VSS. Hold at FF has 5.6 ps to spare; flat timing of a top with the
-block's netlist and parasitics can read hold a few ps worse than the block
-alone, so the chip's own flat analysis, not the Liberty model, should judge
-hold at the block's inputs and inside it. A second whole run with
-``signoff`` 1.6d on 2026-12-26 gave the same result and figures. The items
-below are the project's own targets that stay missed, and the test figures
-under their bars.
+The whole ``signoff`` run of ``route-13``, release 1.0, ended SIGNOFF PASS:
+27 checks passed and none is open (lock had nothing to compare in the clean
+clone that built it; ``signoff lock`` on the same ``signoff/`` files passes).
+Setup is met by 6.1 ps at SS, hold by 4.9 ps at FF, the clock slew at the
+registers is 55.3 ps against 60 ps, no pin is over the 0.32 ns slew limit,
+and the static drop is 1.79% on VDD and 1.64% on VSS. Hold at FF has 4.9 ps
+to spare; flat timing of a top with the block's netlist and parasitics can
+read hold a few ps worse than the block alone, so the chip's own flat
+analysis, not the Liberty model, should judge hold at the block's inputs
+and inside it. The items below are the project's own targets that stay
+missed, and the test figures under their bars.
 
 .. list-table::
    :header-rows: 1
@@ -622,13 +630,13 @@ under their bars.
      - limit
      - run
    * - ``clk_core`` insertion at SS
-     - 501.4 ps, missed after three attempts
+     - 501.5 ps, missed after three attempts
      - 350 ps
-     - ``route-11``
+     - ``route-13``
    * - clock trunk on M5 to M7
-     - 92.28%; 94.74% on trial ``route-12``, missed after three attempts
+     - 92.40%; 94.74% on trial ``route-12``, missed after three attempts
      - 95%
-     - ``route-11``, ``route-12``
+     - ``route-13``, ``route-12``
    * - project report self-test
      - 9 of 10 faults caught
      - every fault
@@ -644,7 +652,10 @@ routed ECO and the second threshold-voltage ECO of ``make finish``: the
 wide clock leaves were split into groups of at most 40 um half perimeter,
 slow nets were split and buffered, hold buffers were added, and 34 cells
 went to a slower flavour where hold on the split leaves' registers read
--4.2 ps at FF once routed (runs/route-11.rst). Most of the trunk's wiring
+-4.2 ps at FF once routed (runs/route-11.rst). On ``route-13`` the same
+stages made 27 such swaps and stopped at +3.3 ps by the flow's extraction,
+short of their 10 ps margin, with no slower flavour left on the worst paths
+(runs/route-13.rst). Most of the trunk's wiring
 below M5 came from trunk segments that the global router put on M6 inside
 the M6 supply groups, where the supply vias at every M5 strap take the free
 tracks; moving those guides out of the groups in the routed ECO raised the
@@ -686,17 +697,17 @@ Known limitations
        earliest path runs ahead.
      - earliest clock to output up to 30.3 ps below the latest at SS,
        21.4 ps at TT and 16.1 ps at FF
-     - hand-off check of ``route-11``
+     - hand-off check of ``route-13``
    * - SRAM timing rests on typical-only views with a 10% derate.
      - clock to output 218 ps (240 ps derated), setup and hold 50 ps
      - *Cimbalom-MUD specification*, Timing budget
    * - Cell count is close to the size limit, so any closure change to the
        RTL must stay under it.
      - 144,019 logic cells of 150,000
-     - whole ``signoff`` run of ``route-11``
+     - whole ``signoff`` run of ``route-13``
    * - Sign-off drc draws only part of the layout.
      - passes on 173 of 864 windows
-     - whole ``signoff`` run of ``route-11``
+     - whole ``signoff`` run of ``route-13``
    * - The kit's RVT fast-corner Liberty has XOR, XNOR and half-adder arcs
        that the slow-corner file lacks, so a session with both corners can
        differ from one with a single corner on paths through those cells.

@@ -452,8 +452,8 @@ at TT). The routed ECO (``flow/eco_route.tcl``) therefore splits every leaf
 that drives registers alone and has an edge over 50 ps at SS into groups of
 at most 40 um half perimeter; each group away from the buffer gets a copy of
 it at its centroid on the same input net, so no register changes its number
-of levels (``route-11``: 13 leaves, 38 copies, no register pin over the
-limit).
+of levels (``route-11``: 13 leaves, 38 copies; ``route-13``, release 1.0:
+13 leaves, 42 copies; no register pin over the limit on either).
 
 The trunk rule counts every shape of a trunk net below M5. On ``route-11``,
 822 of the trunk's 1,229.7 um below M5 lay within 1 um of its 2,115 pins,
@@ -464,7 +464,8 @@ detailed router drops to M4 there. The routed ECO can move those guides to
 the nearest gcell rows outside the groups (``ECO_TRUNK_GUIDES``,
 ``flow/trunk_guides.tcl``), which on trial ``route-12`` took the wiring
 below M5 to 872.6 um and the share to 94.74%; it stays off until a layout
-made with it has passed sign-off. Of what remains, 752 um lies within 1 um
+made with it has passed sign-off, so release 1.0 (``route-13``) is built
+without it and reads 92.40%. Of what remains, 752 um lies within 1 um
 of a pin, so the share reaches 95% only with fewer trunk pins for the
 trunk's length, that is fewer and stronger cells in the levels above the
 leaves.
