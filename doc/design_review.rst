@@ -399,3 +399,76 @@ RTL with the same word counts. No functional failure was found. The findings:
      - low
      - The Egress section says so.
      - None (text).
+
+Core clock distribution review
+------------------------------
+
+Release 1.0 missed the insertion delay and the trunk share, so the core
+clock distribution was planned again (specification, Clocks). A reviewer who
+had no part in that plan read it with the requirements and the records of
+release 1.0 against the budgets. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-38
+     - The insertion budget had no margin. With the pin buffer driving an
+       unrepeated feed of about 155 um, the pin segment is near 70 ps, not
+       45. A tap some 370 um from the pin costs about 150 ps through four
+       strong buffers, and 170 ps with a buffer at the tap. A copy that
+       carries about 1,400 detector registers in an ICGx5 takes about 62
+       ps. The sum is 345 to 367 ps against 350.
+     - high
+     - The pin segment is budgeted at 70 ps and the taps are unbuffered.
+       Copies are ICGx8DC with at most four first-level buffers, and a
+       dense tap gets several copies (about 325 ps planned).
+     - The project clock report with its segment table, after global route
+       of the tree and routed, at SS and FF: ``grt-14`` reads 405.7 ps at
+       SS (pin 98.1, distribution 155.9, copy 32.7, levels 119.1 ps on the
+       latest path) and misses; routed figures in runs/route-14.rst.
+   * - DR-39
+     - The trunk share would stay near 94%. The supply-group rule was
+       planned for the distribution only, but the levels and gates held
+       830 of the 1,220 um below M5 on ``route-13``. About 1,440 trunk pins
+       remain, and an SRAM hung straight on a tap is 105 to 125 ps early,
+       so the delay cells that set its lead add wiring below M5.
+     - high
+     - Every trunk net's horizontal guides leave the M6 supply groups
+       before the detailed route (``flow/route_trunk.tcl``). Each SRAM clock
+       goes through an ungated buffer pair that matches its unit's copy and
+       first level, with at most two delay cells.
+     - The product-rule report and ``make report-trunk-layers`` on the
+       detailed route of ``route-14`` (runs/route-14.rst). ``grt-14`` has
+       1,121 trunk pins on ``clk_core`` and 182 on ``clk_fft``.
+   * - DR-40
+     - With geometric branch points, all four second-level buffers, four of
+       eight third-level buffers and four of sixteen taps fall on pilot or
+       estimate columns. Moving the east taps into the 14 um egress column
+       puts a tap buffer and a writer copy 4 um from a strap, about 11 mV
+       of drop on their own.
+     - medium
+     - Branch points and taps lie in the logic columns or the mid-height
+       band, at least one strap pitch (5.4 um) from a macro edge, and each
+       branch point lies halfway along a shortest path between its
+       children, so its legs have equal length. Copies sit 40% of the way
+       from the tap towards their loads.
+     - The placement picture with the distribution drawn (runs/grt-14.png).
+       The drop analysis at the tap cells needs a routed layout and has not
+       been run on ``route-14``.
+
+The double-width, double-spacing trunk rule of the clocking plan was not
+applied in any layout up to release 1.0, and no record gave a reason. Since
+``grt-14`` the feed and the branch nets carry it on M4 to M7; the copy,
+first-level and leaf nets do not.
+
+The review also found that the enable reaches every copy with about 750 ps
+to spare, that the register comparison accepts cloned gates, that the
+free-running tree adds under 1 mW of idle power, that a delay-cell SRAM
+branch keeps its SS lead at FF, that the double-width wire fits between
+reserved tracks and that OCV across the splits adds at most about 5 ps.

@@ -981,6 +981,16 @@ whole runs of ``route-11`` passed lock as well.
 Open points
 ~~~~~~~~~~~
 
+* the fourth attempt at the insertion delay and the trunk share is the new
+  core clock distribution of the tree stage (specification, Clocks; runs
+  ``grt-14`` and ``route-14``, runs/route-14.rst). It is not released, and
+  its figures replace none of release 1.0's;
+* the detailed router peaks at 44 to 46.6 GB, because it keeps every
+  finished worker of a batch of up to 1,024 until the batch ends (about
+  32 MB a worker); neither the thread count nor the allocator changes that,
+  and a coarser gcell grid for the router, which lowers it, makes the first
+  iterations about 1.7 times as long and has not been tried on a full route
+  (runs/route-14.rst, Router memory);
 * clock insertion delay at SS: 501.5 ps against 350 ps on ``route-13``,
   missed after three attempts (the builder's tree in ``route-6``, units in
   regions in ``grt-10``, the tree built to a budget in ``grt-10n``,

@@ -433,45 +433,86 @@ skew that way). Every gate's test pin is on the test-enable net ``scan_en``,
 so all gates pass the clock in ``shift``.
 
 The tree builder makes only the ``clk_fft`` tree. ``clk_core`` is built to
-its budget by the flow's own tree stage (``flow/cts_pre.tcl``):
+its budget by the flow's own tree stage (``flow/cts_pre.tcl`` with
+``flow/clock_distribution.tcl``):
 
-* a BUFx16f at the ``core_clk`` pin, so that the port's driving cell sees
-  one small load, and a feed of repeaters to a hub near the die centre;
-* from the hub, one line of repeaters every 70 um to each root gate, and
-  each root gate (an SLVT ICGx5) at the centroid of its registers;
-* four buffer levels below each gate, split top-down, with leaves of at most
-  32 registers; the ungated registers and the leaf gates of the parser and
-  the FIFO hang on a line of their own;
-* delay cells (SLVT BUFx2, about 15 ps) in front of each branch that is
-  early against its latest sibling.
+* one SLVT BUFx24 at the ``core_clk`` pin drives an unrepeated feed to the
+  root of the distribution;
+* the distribution is binary, four levels deep, down to 16 taps, with an
+  SLVT BUFx24 at each of its 15 branch points and no buffer at a tap. The
+  registers are cut in halves at the median of alternate axes, x first, so
+  each tap serves about a sixteenth of them from its group's centroid;
+* every branch point lies halfway along a shortest path between its two
+  children, so its legs have equal length, and every branch point and tap
+  lies in the logic columns or the mid-height band, at least one strap pitch
+  (5.4 um) from a macro edge;
+* each root gate is cloned at every tap whose group holds at least 64 of its
+  registers, and its registers in other groups go to the nearest tap with a
+  copy. A copy is an SLVT ICGx8DC on the unit's one registered enable and on
+  ``scan_en``, drives at most four first-level buffers, and lies 40% of the
+  way from its tap towards its loads, so that the cells of one tap do not
+  share one stretch of rail. The ungated registers get an SLVT BUFx16f in
+  place of a copy;
+* below a copy there are exactly two levels: first-level SLVT BUFx24
+  buffers with at most eight leaves, and leaf SLVT BUFx16f buffers with at
+  most 32 registers within 40 um of half perimeter. A leaf gate of the
+  parser or the FIFO stands in for a leaf, or for a first-level buffer when
+  its registers exceed a leaf, and is then cloned once for every four of its
+  leaves;
+* delay cells (SLVT BUFx2) in front of a child bring it towards the latest
+  register of its latest sibling, both taken without their own delay cells,
+  in whole cells that never pass it, so the latest path of every net has
+  none. A delay cell takes 21 to 41 ps at SS, depending on its load.
 
-The tree stage bounds a leaf by its register count only, and a leaf whose
-registers spread over the banks they serve gives them a slow edge
-(``route-10``: 170.2 ps at SS over 54.6 x 81.8 um, against sign-off's 60 ps
-at TT). The routed ECO (``flow/eco_route.tcl``) therefore splits every leaf
-that drives registers alone and has an edge over 50 ps at SS into groups of
-at most 40 um half perimeter; each group away from the buffer gets a copy of
-it at its centroid on the same input net, so no register changes its number
-of levels (``route-11``: 13 leaves, 38 copies; ``route-13``, release 1.0:
-13 leaves, 42 copies; no register pin over the limit on either).
+The routed ECO (``flow/eco_route.tcl``) still splits every leaf that drives
+registers alone and has an edge over 50 ps at SS into groups of at most
+40 um half perimeter, each behind a copy of the leaf buffer on the same
+input net (release 1.0, ``route-13``: 13 leaves, 42 copies). With leaves
+bounded at the tree stage it should find few.
 
-The trunk rule counts every shape of a trunk net below M5. On ``route-11``,
-822 of the trunk's 1,229.7 um below M5 lay within 1 um of its 2,115 pins,
-about 0.39 um a pin, and most of the rest was M4 where the global router
-had put horizontal trunk segments on M6 inside an M6 supply group: the
-group's M5 to M6 vias take the free M6 tracks at every M5 strap, so the
-detailed router drops to M4 there. The routed ECO can move those guides to
-the nearest gcell rows outside the groups (``ECO_TRUNK_GUIDES``,
-``flow/trunk_guides.tcl``), which on trial ``route-12`` took the wiring
-below M5 to 872.6 um and the share to 94.74%; it stays off until a layout
-made with it has passed sign-off, so release 1.0 (``route-13``) is built
-without it and reads 92.40%. Of what remains, 752 um lies within 1 um
-of a pin, so the share reaches 95% only with fewer trunk pins for the
-trunk's length, that is fewer and stronger cells in the levels above the
-leaves.
+The feed and the branch nets are routed under a double-width,
+double-spacing rule on M4 to M7: 0.064 um of M6 or M7 with its spacing fits
+the 0.288 um between two reserved wires. Before the detailed route the
+horizontal guides of every trunk net leave the M6 supply groups
+(``flow/route_trunk.tcl``), because the group's M5 to M6 vias take the free
+M6 tracks at every M5 strap, and a trunk wire on M6 there drops to M4.
 
-The SRAM clock pins are left out of the tree and each hangs on the line of
-the unit that drives most of its inputs. Its clock is set 0 to 40 ps ahead of
+The insertion budget of 350 ps at SS is set against the project clock
+report, which cuts each register's path at the root branch buffer, the copy
+and the first level. The figures are the parts of the latest register's
+path after the global route of ``grt-14``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - ``grt-14``, SS
+   * - pin: port driver, pin buffer and feed
+     - 70 ps
+     - 98.1 ps
+   * - distribution: root to the tap
+     - 150 ps
+     - 155.9 ps
+   * - gate copy
+     - 45 ps
+     - 32.7 ps
+   * - two levels
+     - 65 ps
+     - 119.1 ps
+   * - margin
+     - 20 ps
+     - none: 405.7 ps
+
+The port's driving cell takes 40.8 ps of the pin segment, because it drives
+the 8 fF port load as well as the pin buffer. The latest register of
+``grt-14`` lies below a parser leaf gate with nine leaves, which is why leaf
+gates wider than a leaf are now cloned (runs/route-14.rst).
+
+The SRAM clock pins are left out of the tree. Each hangs on the tap nearest
+its pin through an ungated pair, a BUFx16f at the tap for the copy and a
+BUFx12f at the pin for the first level, with at most two delay cells at its
+head. Its clock is set 0 to 40 ps ahead of
 the mean arrival at those registers at SS (20 ps aimed at), which bounds
 skew. Tree-stage figures use placement parasitics, so the branches and the
 SRAM clocks are balanced again on a global route of the tree

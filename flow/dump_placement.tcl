@@ -42,9 +42,25 @@ set routed 0
 set iterator [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+set guided 0
 foreach net $trunk {
+  # The feed and the branch nets of the core clock's distribution are drawn apart.
+  set kind trunk
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^clk_core_(pin|branch_\d+_\d+)$} [[$driver getInst] getName]]} {
+    set kind distribution
+  }
   set wire [$net getWire]
   if {$wire eq "NULL"} {
+    # Before detailed routing the global route's guides stand in for wires.
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set level [$layer getRoutingLevel]
+      set band [expr {$level >= $low && $level <= $high ? "on" : "off"}]
+      set box [$guide getBox]
+      puts $out "$kind [$layer getName] $level $band [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]"
+      set guided 1
+    }
     continue
   }
   incr routed
@@ -58,7 +74,7 @@ foreach net $trunk {
       set layer [$path_shape cget -layer]
       set level [$layer getRoutingLevel]
       set band [expr {$level >= $low && $level <= $high ? "on" : "off"}]
-      puts $out "trunk [$layer getName] $level $band [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]"
+      puts $out "$kind [$layer getName] $level $band [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]"
     }
   }
 }

@@ -23,6 +23,7 @@ TEXT = 0x000000
 MACRO_TEXT = 0xffffff
 TRUNK_ON = 0xff0000
 TRUNK_OFF = 0x000000
+DISTRIBUTION = 0x0050ff
 MACRO_NAMES = {"u_pilot": "P", "u_estimate": "E", "u_coef": "COEF"}
 
 
@@ -78,6 +79,7 @@ def main():
     die = None
     shapes = []
     segments = []
+    distribution = []
     trunk_nets = None
     with open(arguments.text) as stream:
         for line in stream:
@@ -88,6 +90,8 @@ def main():
                 shapes.append((fields[0], fields[1], [float(value) for value in fields[2:6]]))
             elif fields[0] == "trunk":
                 segments.append(((int(fields[2]), fields[1]), fields[3] == "on", [float(value) for value in fields[4:8]]))
+            elif fields[0] == "distribution":
+                distribution.append([float(value) for value in fields[4:8]])
             elif fields[0] == "trunk_nets":
                 trunk_nets = [int(value) for value in fields[1:3]]
             else:
@@ -96,7 +100,7 @@ def main():
         sys.exit("plot_placement: no die or no instances")
 
     # Units are faded under trunk wires so the wires stand out
-    fade = 0.45 if segments else 0.0
+    fade = 0.45 if segments or distribution else 0.0
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("placement")
@@ -108,6 +112,7 @@ def main():
     macro_text_layer = layout.layer(103, 0)
     trunk_on_layer = layout.layer(104, 0)
     trunk_off_layer = layout.layer(105, 0)
+    distribution_layer = layout.layer(106, 0)
 
     def box(coordinates):
         return db.DBox(*coordinates)
@@ -133,6 +138,8 @@ def main():
             top.shapes(trunk_on_layer).insert(widened(coordinates, 2 * pixel))
         else:
             top.shapes(trunk_off_layer).insert(widened(coordinates, 2 * pixel))
+    for coordinates in distribution:
+        top.shapes(distribution_layer).insert(widened(coordinates, 4 * pixel))
 
     legend = [(label, layer) for (label, _), layer in zip(entries, unit_layers)]
     if segments:
@@ -142,7 +149,9 @@ def main():
             legend.append((f"trunk {layer_span(layers_on)}", trunk_on_layer))
         if layers_off:
             legend.append((f"trunk {layer_span(layers_off)}", trunk_off_layer))
-    else:
+    if distribution:
+        legend.append(("core clock feed and branches", distribution_layer))
+    if not segments and not distribution:
         count = trunk_nets[0] if trunk_nets else 0
         legend.append((f"clock trunk: no routed wires ({count} trunk nets)", None))
 
@@ -182,7 +191,8 @@ def main():
     # KLayout paints the last layer of the list on top
     drawing = [(layer, colour) for layer, (_, colour) in zip(unit_layers, entries)]
     drawing += [(macro_layer, MACRO), (outline_layer, TEXT), (trunk_on_layer, TRUNK_ON),
-                (trunk_off_layer, TRUNK_OFF), (macro_text_layer, MACRO_TEXT), (text_layer, TEXT)]
+                (trunk_off_layer, TRUNK_OFF), (distribution_layer, DISTRIBUTION), (macro_text_layer, MACRO_TEXT),
+                (text_layer, TEXT)]
     for layer_index, colour in drawing:
         properties = lay.LayerPropertiesNode()
         properties.source_layer_index = layer_index
@@ -193,7 +203,8 @@ def main():
 
     height = int(round(arguments.width * extent.height() / extent.width()))
     view.save_image_with_options(arguments.png, arguments.width, height, 0, 1, 0, extent.enlarged(2.0, 2.0), False)
-    trunk_note = f", {len(segments)} trunk segments" if segments else ", no trunk wires"
+    trunk_note = f", {len(segments)} trunk and {len(distribution)} distribution segments" if segments or distribution \
+        else ", no trunk wires"
     print(f"plot_placement: wrote {arguments.png} ({arguments.width} x {height}{trunk_note})")
 
 

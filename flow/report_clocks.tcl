@@ -232,6 +232,84 @@ if {[catch {
       pass skew [format "%s at %s: %.1f ps over %d sinks, limit %.0f ps" $clock_name $analysis_corner $skew $count $skew_limit]
     }
 
+    # SEGMENTS OF THE CORE CLOCK
+    # Each register's path from the port is cut at the root branch buffer, at
+    # the gate copy (or the ungated buffer in its place) and at the first
+    # level below it. The largest part of each segment over all registers is
+    # set against the budget, and the latest register's path is shown whole.
+    if {$port eq "core_clk" && [$block findInst clk_core_branch_1_0] ne "NULL"} {
+      set budget {pin 70.0 distribution 150.0 copy 45.0 levels 65.0}
+      set worst [dict create pin 0.0 distribution 0.0 copy 0.0 levels 0.0]
+      set worst_pins [dict create]
+      set late_parts ""
+      set unsegmented 0
+      dict for {iterm latency} $latencies {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          continue
+        }
+        set edge [expr {[regexp {^(DFFL|SDFL)} [[[$iterm getInst] getMaster] getName]] ? "fall" : "rise"}]
+        set chain {}
+        set net [$iterm getNet]
+        while {1} {
+          set driver [$net getFirstOutput]
+          if {$driver eq "NULL"} {
+            break
+          }
+          set inst [$driver getInst]
+          set input [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+          if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+          }
+          set chain [linsert $chain 0 $input]
+          set net [$input getNet]
+        }
+        set root ""
+        set copy ""
+        set level ""
+        foreach input $chain {
+          set name [[$input getInst] getName]
+          if {[string match "clk_core_branch_1_*" $name]} {
+            set root $input
+          } elseif {$copy eq "" && ([string match "clk_core_copy_*" $name] || [string match "*_gate/u_cell" $name])} {
+            set copy $input
+          } elseif {$copy ne "" && $level eq ""} {
+            set level $input
+          }
+        }
+        if {$root eq "" || $copy eq "" || $level eq ""} {
+          incr unsegmented
+          continue
+        }
+        set times {}
+        foreach input [list $root $copy $level] {
+          lappend times [expr {[get_property [sta::find_pin [$input getName]] arrival_max_$edge] - $rise_time}]
+        }
+        lassign $times at_root at_copy at_level
+        set parts [dict create pin $at_root distribution [expr {$at_copy - $at_root}] \
+          copy [expr {$at_level - $at_copy}] levels [expr {$latency - $at_level}]]
+        dict for {segment value} $parts {
+          if {$value > [dict get $worst $segment]} {
+            dict set worst $segment $value
+            dict set worst_pins $segment [$iterm getName]
+          }
+        }
+        if {$iterm eq $late_pin} {
+          set late_parts $parts
+        }
+      }
+      puts [format "      %s segments: %-13s %8s %8s %8s" $clock_name segment budget "largest" "latest"]
+      set budget_sum 0.0
+      dict for {segment limit} $budget {
+        set budget_sum [expr {$budget_sum + $limit}]
+        puts [format "      %s segments: %-13s %5.0f ps %5.1f ps %5s ps" $clock_name $segment $limit [dict get $worst $segment] \
+          [expr {$late_parts eq "" ? "-" : [format %.1f [dict get $late_parts $segment]]}]]
+      }
+      puts [format "      %s segments: %-13s %5.0f ps" $clock_name margin [expr {$insertion_limit - $budget_sum}]]
+      if {$unsegmented > 0} {
+        fail clock "$clock_name: $unsegmented registers have no root branch, gate copy and first level on their path"
+      }
+    }
+
     # SRAM CLOCK AGAINST ITS DRIVING REGISTERS
     # Lead is the mean latency of the registers that drive the SRAM inputs
     # less the latency at the SRAM clock pin, positive when the SRAM is early.

@@ -40,7 +40,8 @@ proc segment {net} {
   }
   set name [[$driver getInst] getName]
   foreach {pattern label} {
-    *_pin pin *_feed_* feed *_line_* line *gate* gate *_l1_* level1 *_l2_* level2 *_l3_* level3
+    *_pin pin *_feed_* feed clk_core_branch_* branch *_line_* line clk_core_copy_* copy *gate* gate
+    *_l1_* level1 *_l2_* level2 *_l3_* level3
     *_pad_* delay *sram* sram clkbuf* builder
   } {
     if {[string match $pattern $name]} {

@@ -161,7 +161,7 @@ Not run on ``route-12``
 
 No whole ``signoff`` run, no scan shift, no idle power and no hand-off
 views: it is a trial of the trunk step, and the released layout will be a
-new one (README, Status). Its database is in ``build/flow/results`` folder
+new one (integration notes, Status and history). Its database is in ``build/flow/results`` folder
 ``r12`` of the machine that ran it, not in the repository.
 
 Picture
