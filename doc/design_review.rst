@@ -431,7 +431,8 @@ release 1.0 against the budgets. The findings:
      - The project clock report with its segment table, after global route
        of the tree and routed, at SS and FF: ``grt-14`` reads 405.7 ps at
        SS (pin 98.1, distribution 155.9, copy 32.7, levels 119.1 ps on the
-       latest path) and misses; routed figures in runs/route-14.rst.
+       latest path) and ``cts-16b``, the head's tree, 391.6 ps after a
+       global route of the tree; both miss (runs/route-14.rst).
    * - DR-39
      - The trunk share would stay near 94%. The supply-group rule was
        planned for the distribution only, but the levels and gates held

@@ -438,8 +438,9 @@ its budget by the flow's own tree stage (``flow/cts_pre.tcl`` with
 
 * one SLVT BUFx24 at the ``core_clk`` pin drives an unrepeated feed to the
   root of the distribution;
-* the distribution is binary, four levels deep, down to 16 taps, with an
-  SLVT BUFx24 at each of its 15 branch points and no buffer at a tap. The
+* the distribution is binary, four levels deep, down to 16 taps, with two
+  SLVT BUFx24 at each of its 15 branch points, one for each leg, and no
+  buffer at a tap. The
   registers are cut in halves at the median of alternate axes, x first, so
   each tap serves about a sixteenth of them from its group's centroid;
 * every branch point lies halfway along a shortest path between its two

@@ -592,14 +592,19 @@ proc tree_pad_round {hub step window master} {
     # A pad's delay is measured where the child has pads, since it depends
     # on the load it drives: a BUFx2 took 33 to 36 ps at SS where 15 ps was
     # assumed.
+    # A child keeps the pad delay last measured on it, so that it does not
+    # gain a pad on the guessed step and lose it again on the measured one.
     set pad_delay 0.0
-    set pad_step $step
+    set key [$iterm getName]
+    set pad_step [expr {[info exists ::tree_pad_steps] && [dict exists $::tree_pad_steps $key] ?
+      [dict get $::tree_pad_steps $key] : $step}]
     if {[llength $pads] > 0} {
       set head [tree_arrival [[lindex $pads end] findITerm A]]
       set tail [tree_arrival $iterm]
       if {$head ne "" && $tail ne "" && $tail > $head} {
         set pad_delay [expr {$tail - $head}]
         set pad_step [expr {$pad_delay / [llength $pads]}]
+        dict set ::tree_pad_steps $key $pad_step
       }
     }
     dict lappend groups [$net getId] [list $iterm [expr {$latest - $pad_delay}] [llength $pads] $pad_step]

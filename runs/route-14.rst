@@ -58,9 +58,27 @@ SS with global-route parasitics:
        leaves spread along the estimate banks (41 fF, 52.1 ps)
    * - ``cts-16``
      - one branch buffer for each leg, 30 in all
-     - see below
-     - see below
-     - see below
+     - 391.3 ps (mean 357.9 ps)
+     - 64.5 / 55.6
+     - one pad (38.2 ps) in front of the egress root gate: a child gained a
+       pad on the guessed 30 ps and lost it on the measured 38 ps, three
+       inputs toggling in each of the last rounds
+   * - ``cts-16b``
+     - ``cts-16`` balanced again with each child's last measured pad delay
+       kept (the head's flow; its tree stage has not been run from the
+       start)
+     - 391.6 ps (mean 358.0 ps)
+     - 64.8 / 60.2
+     - no pad; a writer register: its copy drives four first-level buffers
+       whose leaves spread along the estimate banks (copy 54.7 ps, two
+       levels 90.6 ps)
+
+Each figure in the path column is read from the latest register's clock
+path (``report_checks -format full_clock_expanded``). A driver's delay there
+includes the wire before it, so the root buffer's 66 ps in ``cts-16`` is
+about 24 ps of the unrepeated feed and 42 ps of the cell. The global
+route's estimate takes each wire at its layer's minimum-width resistance and
+does not see the double-width rule of the feed and the branches.
 
 A delay cell (SLVT BUFx2) takes 21 to 25 ps at SS in front of a BUFx24 and
 36 to 41 ps in front of an ICGx8DC, whose clock pin is 6.3 fF, against the
@@ -158,6 +176,20 @@ of SRAM inputs. The trunk of ``clk_core`` has 208 nets and 1,121 pins
 The picture is ``grt-14`` by unit, with the trunk's global-route guides in
 red (M5 to M7) and black (M2 to M4) and the feed and branch nets in blue.
 No branch point or tap lies on a macro.
+
+Where the insertion stands
+--------------------------
+
+After global route of the tree, ``cts-16b`` reads 391.6 ps at SS against
+350 ps, down from 517.5 ps for the tree of release 1.0 at the same step
+(``grt-10n``; 501.5 ps routed on ``route-13``). The latest paths now run
+through the units whose registers spread furthest, the writer with the
+sequencer along all six estimate banks and the parser's wide banks, where a
+copy's first-level nets and the leaves below them are long. The next step
+is to bound the span of a first-level group and of a copy's group, as the
+leaves are bounded, rather than only their count. The feed and the root's
+legs are about 40 ps of wire on the global route's minimum-width estimate;
+their double-width rule shows only once routed.
 
 Router memory
 -------------
