@@ -102,9 +102,8 @@ in the background beside the own checks, after the feed points. It took
     rebuilt, levels, faults, record
 
 Lock is not applicable here because the clone has no locked copy beside
-it (``there is no ../shared/lock, so nothing was compared``, in the
-command's words); the checkout that holds the same ``signoff/`` files ends
-``signoff lock`` with ``LOCK PASS``. Frozen, antenna, rebuilt, levels and
+it, so the command compared nothing. The checkout that holds the same
+``signoff/`` files ends ``signoff lock`` with ``LOCK PASS``. Frozen, antenna, rebuilt, levels and
 faults have nothing to judge on this kit and configuration, and record
 wrote runs/signoff.csv. Its main items::
 
