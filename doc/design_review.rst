@@ -444,9 +444,10 @@ release 1.0 against the budgets. The findings:
        before the detailed route (``flow/route_trunk.tcl``). Each SRAM clock
        goes through an ungated buffer pair that matches its unit's copy and
        first level, with at most two delay cells.
-     - The product-rule report and ``make report-trunk-layers`` on the
-       detailed route of ``route-14`` (runs/route-14.rst). ``grt-14`` has
-       1,121 trunk pins on ``clk_core`` and 182 on ``clk_fft``.
+     - Open: the product-rule report and ``make report-trunk-layers`` on a
+       detailed route with this tree. ``route-14`` did not finish
+       (runs/route-14.rst). ``grt-14`` has 1,121 trunk pins on
+       ``clk_core`` and 182 on ``clk_fft``.
    * - DR-40
      - With geometric branch points, all four second-level buffers, four of
        eight third-level buffers and four of sixteen taps fall on pilot or

@@ -191,6 +191,38 @@ leaves are bounded, rather than only their count. The feed and the root's
 legs are about 40 ps of wire on the global route's minimum-width estimate;
 their double-width rule shows only once routed.
 
+Detailed route
+--------------
+
+``route-14`` is the detailed route of ``grt-14`` at eight threads, with the
+trunk's guides moved out of the M6 supply groups first. Two tree stages
+ran beside its first two iterations at four threads each, which slowed it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations after it
+     - time
+     - peak memory
+   * - 0
+     - 59,151
+     - 42.4 min
+     - 41.3 GB
+   * - 1
+     - 10,872
+     - 45.3 min
+     - 44.6 GB
+   * - 2
+     - 9,365 at half of it
+     - not finished
+     - under 10 GB
+
+The session's work had to land while iteration 2 ran, so ``route-14`` did
+not finish. Its trunk share, its routed clock figures, the flow's timing
+report on the routed database with extracted parasitics and the drop at the
+tap cells were not measured, and the layout was lost with the stop.
+
 Router memory
 -------------
 
