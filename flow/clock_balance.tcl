@@ -17,12 +17,11 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 
 set step $::env(CLOCK_DELAY_STEP)
-set pad_step $::env(CLOCK_PAD_STEP)
 set delay_cell $::env(SRAM_CLOCK_DELAY_CELL)
 set window [expr {0.7 * $step}]
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   global_route -start_incremental
-  set padded [tree_pad_round [tree_hub] $pad_step $window $delay_cell]
+  set padded [tree_pad_round [tree_hub] $step $window $delay_cell]
   utl::info FLW 987 "Global route padding round $round: $padded inputs changed."
   if {$padded > 0} {
     detailed_placement

@@ -396,15 +396,9 @@ proc tree_measure {} {
       }
       set values {}
       foreach iterm [dict get $::tree_sram_drivers $key] {
-        if {![dict exists $arrivals $iterm]} {
-          dict set arrivals $iterm [tree_arrival $iterm]
-        }
-        if {[dict get $arrivals $iterm] ne ""} {
+        if {[dict exists $arrivals $iterm] && [dict get $arrivals $iterm] ne ""} {
           lappend values [dict get $arrivals $iterm]
         }
-      }
-      if {[llength $values] == 0} {
-        utl::error FLW 1034 "No register that drives [$sram getName] has a clock arrival."
       }
       dict set srams $key [list [dict get $arrivals [lindex $sinks 0]] [tree_mean $values] [llength $values]]
     } else {
@@ -420,12 +414,8 @@ proc tree_measure {} {
   return [list $means $srams]
 }
 
-# The net below which the branches are balanced: the pin buffer's output
+# The net that the feed from the pin ends on
 proc tree_hub {} {
-  set pin_cell [[ord::get_db_block] findInst clk_core_pin]
-  if {$pin_cell ne "NULL"} {
-    return [tree_output $pin_cell]
-  }
   set last ""
   set highest -1
   foreach inst [[ord::get_db_block] getInsts] {
@@ -450,7 +440,7 @@ proc tree_sram_round {round lead_target lead_window step master} {
     set change 0
     if {abs($lead - $lead_target) > $lead_window} {
       set change [expr {int(round(($lead - $lead_target) / $step))}]
-      set change [expr {min(max($change, -$cells), $::env(SRAM_CLOCK_DELAY_MAX) - $cells)}]
+      set change [expr {max($change, -$cells)}]
     }
     utl::info FLW 988 [format "SRAM round %d: %s clock at %.1f ps, %.1f ps ahead of its %d registers, %d delay cells%s." \
       $round $key $arrival $lead $count $cells [expr {$change != 0 ? ", [expr {$change > 0 ? "+" : ""}]$change" : ""}]]
@@ -479,18 +469,17 @@ proc tree_report {label} {
 }
 
 # SUBTREE PADDING
-# Below the hub, the children of every core clock net are brought to the
-# latest register arrival of their latest sibling by delay cells in front of
-# them (clk_core_pad_N). Flops and SRAM lines are never padded, and the SRAMs
-# are left out of the arrivals.
+# Below the hub, the children of every core clock net are brought to the mean
+# arrival of their latest sibling by delay cells in front of them
+# (clk_core_pad_N), counted from the registers below each child. Flops and
+# SRAM lines are never padded, and the SRAMs are left out of the means.
 
-# Sum, count and latest of register arrivals below a net, and the same for every
+# Sum and count of register arrivals below a net, and the same for every
 # tree cell input on the way, into the dict named by stats_name
 proc tree_subtree {net stats_name} {
   upvar 1 $stats_name stats
   set sum 0.0
   set count 0
-  set latest ""
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
       continue
@@ -501,7 +490,6 @@ proc tree_subtree {net stats_name} {
         if {$arrival ne ""} {
           set sum [expr {$sum + $arrival}]
           incr count
-          set latest [expr {$latest eq "" ? $arrival : max($latest, $arrival)}]
         }
       }
       continue
@@ -510,15 +498,12 @@ proc tree_subtree {net stats_name} {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
-    lassign [tree_subtree [$output getNet] stats] child_sum child_count child_latest
-    dict set stats $iterm [list $child_sum $child_count $child_latest]
+    lassign [tree_subtree [$output getNet] stats] child_sum child_count
+    dict set stats $iterm [list $child_sum $child_count]
     set sum [expr {$sum + $child_sum}]
     incr count $child_count
-    if {$child_latest ne ""} {
-      set latest [expr {$latest eq "" ? $child_latest : max($latest, $child_latest)}]
-    }
   }
-  return [list $sum $count $latest]
+  return [list $sum $count]
 }
 
 # Pad cells in front of an input, nearest the input first
@@ -582,49 +567,38 @@ proc tree_pad_round {hub step window master} {
   # siblings: the tree inputs on the same net, past any pads
   set groups [dict create]
   dict for {iterm figures} $stats {
-    lassign $figures sum count latest
+    lassign $figures sum count
     set name [[$iterm getInst] getName]
     if {$count == 0 || [string match "clk_core_pad_*" $name] || [string match "clk_core_line_sram_*" $name]} {
       continue
     }
     set pads [tree_pads $iterm]
     set net [expr {[llength $pads] > 0 ? [[[lindex $pads end] findITerm A] getNet] : [$iterm getNet]}]
-    # A pad's delay is measured where the child has pads, since it depends
-    # on the load it drives: a BUFx2 took 33 to 36 ps at SS where 15 ps was
-    # assumed.
-    # A child keeps the pad delay last measured on it, so that it does not
-    # gain a pad on the guessed step and lose it again on the measured one.
-    set pad_delay 0.0
-    set key [$iterm getName]
-    set pad_step [expr {[info exists ::tree_pad_steps] && [dict exists $::tree_pad_steps $key] ?
-      [dict get $::tree_pad_steps $key] : $step}]
-    if {[llength $pads] > 0} {
-      set head [tree_arrival [[lindex $pads end] findITerm A]]
-      set tail [tree_arrival $iterm]
-      if {$head ne "" && $tail ne "" && $tail > $head} {
-        set pad_delay [expr {$tail - $head}]
-        set pad_step [expr {$pad_delay / [llength $pads]}]
-        dict set ::tree_pad_steps $key $pad_step
-      }
-    }
-    dict lappend groups [$net getId] [list $iterm [expr {$latest - $pad_delay}] [llength $pads] $pad_step]
+    dict lappend groups [$net getId] [list $iterm [expr {$sum / $count}] [llength $pads]]
   }
-  # Each child is padded towards the latest register of its latest sibling,
-  # both taken without their own pads, in whole pads that never pass it, so
-  # the latest path of every net stays free of pads and the insertion delay
-  # does not grow. Rounding up instead put two or three pads on the latest
-  # path (418.1 ps against about 340 ps without them).
   set changed 0
   dict for {net_id children} $groups {
     if {[llength $children] < 2} {
       continue
     }
-    set target [tcl::mathfunc::max {*}[lmap child $children {lindex $child 1}]]
+    set free {}
+    set natural {}
     foreach child $children {
-      lassign $child iterm natural pads pad_step
-      set behind [expr {$target - $natural}]
-      set wanted [expr {$behind > 0 ? int(floor($behind / $pad_step)) : 0}]
-      if {abs(($wanted - $pads) * $pad_step) > $window && $wanted != $pads} {
+      lassign $child iterm mean pads
+      lappend natural [expr {$mean - $step * $pads}]
+      if {$pads == 0} {
+        lappend free $mean
+      }
+    }
+    set target [tcl::mathfunc::max {*}[expr {[llength $free] > 0 ? $free : $natural}]]
+    foreach child $children {
+      lassign $child iterm mean pads
+      set behind [expr {$target - $mean}]
+      if {abs($behind) <= $window} {
+        continue
+      }
+      set wanted [expr {max(0, $pads + int(round($behind / $step)))}]
+      if {$wanted != $pads} {
         tree_set_pads $iterm $wanted $master
         incr changed
       }

@@ -77,37 +77,24 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # CLOCK TREE
 # The builder makes only the clk_fft tree (flow/cts_pre.tcl). The core clock
-# is built to its budget: a buffer at the pin, an unrepeated feed to an
-# equal-length distribution of 2^CLOCK_TAP_DEPTH taps, kept
-# CLOCK_TAP_KEEPOUT um (one strap pitch) from every macro, a copy of each
-# root gate at every tap that holds CLOCK_COPY_MIN_REGISTERS of its
-# registers, placed CLOCK_COPY_PULL of the way from the tap towards its
-# loads, and two levels below each copy with leaves of at most
-# CLOCK_LEAF_SIZE registers and CLOCK_LEAF_SPAN_UM um of half perimeter.
-# Delay cells bring each branch to its latest sibling (about CLOCK_PAD_STEP
-# ps each at first, then as measured) and each SRAM clock SRAM_CLOCK_LEAD ps
-# ahead of its registers (about CLOCK_DELAY_STEP ps each), with
-# at most SRAM_CLOCK_DELAY_MAX of them, at the tree stage and again after a
-# global route of the tree (flow/clock_balance.tcl).
+# is built to its budget: a buffer at the pin, a feed to a hub, a line of
+# repeaters every CLOCK_TRUNK_SPACING um to each root gate at its registers'
+# centroid, and CLOCK_LEVELS levels below each gate with leaves of at most
+# CLOCK_LEAF_SIZE registers. Delay cells of about CLOCK_DELAY_STEP ps bring
+# each branch to its latest sibling and each SRAM clock SRAM_CLOCK_LEAD ps
+# ahead of its registers, at the tree stage and again after a global route of
+# the tree (flow/clock_balance.tcl).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
 	-obstruction_aware -buf_list {$(CTS_BUF_LIST)}
 export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CLOCK_TAP_DEPTH = 4
-export CLOCK_TAP_KEEPOUT = 5.4
-export CLOCK_COPY_MIN_REGISTERS = 64
-export CLOCK_COPY_PULL = 0.4
+export CLOCK_TRUNK_SPACING = 70
 export CLOCK_LEAF_SIZE = 32
-export CLOCK_LEAF_SPAN_UM = 40
-export CLOCK_LEAVES_PER_LEVEL = 8
-export CLOCK_LEVELS_PER_COPY = 4
-export CLOCK_LEAVES_PER_GATE = 4
+export CLOCK_LEVELS = 4
 export CLOCK_DELAY_STEP = 15
-export CLOCK_PAD_STEP = 30
 export CLOCK_BALANCE_ROUNDS = 6
-export SRAM_CLOCK_DELAY_MAX = 2
 export SRAM_CLOCK_LEAD = 20
 export SRAM_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL
 export SRAM_HOLD_CELL = BUFx2_ASAP7_75t_R
@@ -121,7 +108,6 @@ export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/route_pre.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_CONFIG_DIR)/route_trunk.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ECO ON THE ROUTED DATABASE
@@ -144,3 +130,12 @@ export ECO_CLOCK_SPAN_UM = 40
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CORE CLOCK DISTRIBUTION
+# CLOCK_DISTRIBUTION=1 builds the core clock as the equal-length
+# distribution of flow/distribution instead of the tree above. It has been
+# judged after global route only, and no layout is built with it.
+export CLOCK_DISTRIBUTION ?= 0
+ifeq ($(CLOCK_DISTRIBUTION),1)
+include $(FLOW_CONFIG_DIR)/distribution/config.mk
+endif

@@ -14,11 +14,10 @@ estimate_parasitics -placement
 # each SRAM ahead of its registers by the lead target. Global route measures
 # them again (flow/clock_balance.tcl).
 set step $::env(CLOCK_DELAY_STEP)
-set pad_step $::env(CLOCK_PAD_STEP)
 set delay_cell $::env(SRAM_CLOCK_DELAY_CELL)
 set window [expr {0.7 * $step}]
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-  set padded [tree_pad_round [tree_hub] $pad_step $window $delay_cell]
+  set padded [tree_pad_round [tree_hub] $step $window $delay_cell]
   utl::info FLW 987 "Padding round $round: $padded inputs changed."
   if {$padded == 0} {
     break
@@ -127,17 +126,3 @@ product_placement_padding
 detailed_placement
 check_placement -verbose
 global_connect
-
-# DISTRIBUTION ROUTING RULE
-# The feed and the branch nets are routed at double width and double spacing
-# on M4 to M7. The rule stays clear of the reserved tracks: 0.064 um of M6 or
-# M7 with its spacing fits the 0.288 um between two reserved wires.
-create_ndr -name clock_distribution -spacing {M4:M7 *2} -width {M4:M7 *2}
-set ndr_nets 0
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_core_(pin|branch_\d+_\d+)$} [$inst getName]]} {
-    assign_ndr -ndr clock_distribution -net [[[$inst findITerm Y] getNet] getName]
-    incr ndr_nets
-  }
-}
-utl::info FLW 1033 "Double width and spacing on $ndr_nets distribution nets."
