@@ -66,7 +66,10 @@
       "+test=reset_core",
       "+test=reset_fft",
       "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_core_phase",
+      "+test=reset_fft_backlog",
+      "+test=reset_fft_coef"
     ]
   },
   "spec": "doc/specification.rst",

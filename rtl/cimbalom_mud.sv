@@ -30,6 +30,7 @@ module cimbalom_mud
   logic core_reset;
   logic fft_reset;
   logic fft_reset_functional;
+  logic core_reset_fft_functional;
 
   reset_sync u_core_reset_sync (
     .clk              (core_clk),
@@ -37,6 +38,17 @@ module cimbalom_mud
     .test_mode        (test_mode),
     .reset            (core_reset),
     .reset_functional ()
+  );
+
+  // The core pin's reset on fft_clk only masks s_axis_tready. It is set at
+  // once by the pin, where the core reset reaches the FIFO's FFT side two
+  // fft_clk cycles late.
+  reset_sync u_core_reset_fft_sync (
+    .clk              (fft_clk),
+    .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
+    .reset            (),
+    .reset_functional (core_reset_fft_functional)
   );
 
   reset_sync u_fft_reset_sync (
@@ -59,6 +71,7 @@ module cimbalom_mud
     .fft_clk              (fft_clk),
     .fft_reset            (fft_reset),
     .fft_reset_functional (fft_reset_functional),
+    .core_reset_fft_functional (core_reset_fft_functional),
     .core_clk             (core_clk),
     .core_reset           (core_reset),
     .s_axis_tdata         (s_axis_tdata),

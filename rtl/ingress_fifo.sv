@@ -3,6 +3,7 @@ module ingress_fifo (
   input  logic         fft_clk,
   input  logic         fft_reset,
   input  logic         fft_reset_functional, // without the test bypass
+  input  logic         core_reset_fft_functional, // core pin's reset on fft_clk, without the bypass
   input  logic         core_clk,
   input  logic         core_reset,
 
@@ -31,6 +32,10 @@ module ingress_fifo (
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [3:0] gray_to_binary(input logic [3:0] value);
+    return {value[3], ^value[3:2], ^value[3:1], ^value[3:0]};
+  endfunction
+
   logic [WIDTH-1:0] storage [DEPTH];
 
   // FFT side
@@ -40,7 +45,7 @@ module ingress_fifo (
   logic [3:0] write_binary;
   logic [3:0] write_binary_next;
   logic [3:0] write_gray;
-  logic [2:0] reset_history;
+  logic [3:0] write_gray_next;
   logic       clear_write;
   logic       core_reset_fft;       // core reset as seen on fft_clk
   logic [3:0] read_gray_fft;
@@ -50,7 +55,6 @@ module ingress_fifo (
   logic       full_next;
 
   // Core side
-  logic       fft_reset_core;       // FFT reset as seen on core_clk
   logic [3:0] write_gray_core;
   logic [3:0] read_binary;
   logic [3:0] read_binary_next;
@@ -74,13 +78,18 @@ module ingress_fifo (
     );
   end
 
-  // The pin's reset masks tready directly, so tready drops as the reset is asserted.
-  assign s_axis_tready = ready && !fft_reset_functional;
+  // The pins' resets mask tready directly, so tready drops as either reset is asserted.
+  assign s_axis_tready = ready && !fft_reset_functional && !core_reset_fft_functional;
 
   assign write = s_axis_tvalid && s_axis_tready;
 
+  // Storage
+  // The free entry at the write pointer takes the port's word on every cycle
+  // in which tready may be high, under an enable made only of registers. A
+  // reset asserted close to an edge can then only decide whether the pointer
+  // moves past a word that is written whole.
   always_ff @(posedge fft_clk) begin
-    if (write) begin
+    if (ready) begin
       storage[write_binary[2:0]] <= {!in_packet, s_axis_tlast, s_axis_tdata};
     end
   end
@@ -94,35 +103,36 @@ module ingress_fifo (
     end
   end
 
-  // Write pointer clear
-  // An FFT reset clears the write pointer only on its fourth cycle, once the core
-  // side has seen the reset and stopped reading; an earlier change could reach the
-  // core ahead of the reset state and make it read a stale word.
-  always_ff @(posedge fft_clk) begin
-    reset_history <= {reset_history[1:0], fft_reset};
-  end
-
-  assign clear_write = core_reset_fft || (fft_reset && reset_history == 3'b111);
-
+  // Write pointer
+  // The Gray register is the pointer itself and the binary count is decoded
+  // from it. A write flips exactly one of its bits, so a write enable that
+  // changes at the edge, as tready does when a reset is asserted, leaves
+  // either the old or the next value. Only a core reset clears it. An FFT
+  // reset alone keeps every word taken, and the parser drops the packet the
+  // reset cut when the next start of packet arrives.
+  assign write_binary      = gray_to_binary(write_gray);
   assign write_binary_next = write_binary + {3'b000, write};
+  assign write_gray_next   = binary_to_gray(write_binary + 4'd1);
+
+  assign clear_write = core_reset_fft;
 
   always_ff @(posedge fft_clk) begin
     if (clear_write) begin
-      write_binary <= '0;
-      write_gray   <= '0;
-    end else begin
-      write_binary <= write_binary_next;
-      write_gray   <= binary_to_gray(write_binary_next);
+      write_gray <= '0;
+    end else if (write) begin
+      write_gray <= write_gray_next;
     end
   end
 
   // Ready
+  // After a core reset both pointers are cleared, each on its own side, and
+  // tready waits until the FFT side sees them agree.
   assign side_reset     = fft_reset || core_reset_fft;
   assign pointers_agree = read_gray_fft == write_gray;
   assign full_next      = binary_to_gray(write_binary_next) == {~read_gray_fft[3:2], read_gray_fft[1:0]};
 
   always_ff @(posedge fft_clk) begin
-    recovering <= side_reset || (recovering && !pointers_agree);
+    recovering <= core_reset_fft || (recovering && !pointers_agree);
   end
 
   always_ff @(posedge fft_clk) begin
@@ -135,12 +145,6 @@ module ingress_fifo (
 
   // CORE SIDE
 
-  sync_bit u_fft_reset_sync (
-    .clk (core_clk),
-    .d   (fft_reset),
-    .q   (fft_reset_core)
-  );
-
   for (genvar i = 0; i < 4; i++) begin : g_write_pointer_sync
     sync_bit u_sync (
       .clk (core_clk),
@@ -150,12 +154,12 @@ module ingress_fifo (
   end
 
   assign word_available   = read_gray != write_gray_core;
-  assign load             = !core_reset && !fft_reset_core && word_available && (!read_valid || read_ready);
+  assign load             = !core_reset && word_available && (!read_valid || read_ready);
   assign read_binary_next = read_binary + 4'd1;
 
   // Read pointer
   always_ff @(posedge core_clk) begin
-    if (core_reset || fft_reset_core) begin
+    if (core_reset) begin
       read_binary <= '0;
       read_gray   <= '0;
     end else if (load) begin

@@ -94,12 +94,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8.0
 
 # CROSSINGS
-# Synthesis shares the top bit of each binary and Gray pointer, so bit 3 of
-# the Gray pointers goes by the binary register's name, and each reset
-# synchronizer's second stage by its output's name (reset_functional).
+# Synthesis shares the top bit of the read side's binary and Gray pointers,
+# so bit 3 of the read pointer goes by the binary register's name, and each
+# reset synchronizer's second stage by its output's name (reset_functional).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray", "u_ingress_fifo.read_binary[3]", "u_ingress_fifo.write_binary[3]"]
+from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray", "u_ingress_fifo.read_binary[3]"]
 reason = "Gray-coded FIFO pointers, each bit through a two-flop sync_bit in the other clock"
 
 [[crossing]]
@@ -108,6 +108,13 @@ from = ["core_rst_n"]
 to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.reset_functional"]
 modes = ["func"]
 reason = "core reset pin, asserted asynchronously and released through reset_sync on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_fft_sync.stage_first", "u_core_reset_fft_sync.reset_functional"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through reset_sync on clk_fft, where it only masks s_axis_tready"
 
 [[crossing]]
 scheme = "reset"

@@ -96,7 +96,6 @@ module cimbalom_tb;
 
   bit           judge_fft;
   bit           judge_core;
-  int           core_low_fft_edges;
   int           fft_edges_since_reset;
   int           core_low_core_edges;
   bit           held_valid;
@@ -110,6 +109,7 @@ module cimbalom_tb;
   bit           reset_fft;
   int           reset_length;
   int           reset_delay;
+  int           reset_offset_ps;
   event         reset_go;
 
   int           ready_mode;
@@ -334,6 +334,7 @@ module cimbalom_tb;
         reset_fft = data[1];
         reset_length = int'(data[15:8]);
         reset_delay = int'(data[31:24]);
+        reset_offset_ps = int'(data[47:32]);
         if (reset_length < 16) begin
           fail("case asks for a reset shorter than 16 fft_clk cycles");
         end
@@ -355,6 +356,8 @@ module cimbalom_tb;
       end
 
       EVENT_READY: begin
+        // The egress keeps its mode until an armed reset has come and gone
+        wait_reset_idle();
         ready_mode = int'(data[7:0]);
         ready_probability = int'(data[15:8]);
         ready_max_stall = int'(data[23:16]);
@@ -441,7 +444,6 @@ module cimbalom_tb;
     in_line = 0;
     judge_fft = 0;
     judge_core = 0;
-    core_low_fft_edges = 0;
     fft_edges_since_reset = 0;
     core_low_core_edges = 0;
     held_valid = 0;
@@ -454,6 +456,7 @@ module cimbalom_tb;
     reset_fft = 0;
     reset_length = 16;
     reset_delay = 0;
+    reset_offset_ps = 0;
     ready_mode = 0;
     ready_probability = 0;
     ready_max_stall = 1;
@@ -528,7 +531,8 @@ module cimbalom_tb;
     forever begin
       @(reset_go);
       reset_busy = 1;
-      #(clear_of_edges($realtime + 0.1 + reset_delay * core_period) - $realtime);
+      #(clear_of_edges($realtime + 0.1 + reset_delay * core_period + reset_offset_ps / 1000.0)
+        - $realtime);
       if (reset_core) core_rst_n = 1'b0;
       if (reset_fft) fft_rst_n = 1'b0;
       #(reset_length * FFT_PERIOD);
@@ -548,6 +552,8 @@ module cimbalom_tb;
   always @(negedge core_clk) begin
     if (ready_mode == 0) begin
       m_axis_tready = 1'b1;
+    end else if (ready_mode == 2) begin
+      m_axis_tready = 1'b0;
     end else if (stall_left > 0) begin
       stall_left--;
       m_axis_tready = 1'b0;
@@ -567,11 +573,6 @@ module cimbalom_tb;
   // S_AXIS MONITOR
 
   always @(posedge fft_clk) begin
-    if (!core_rst_n) begin
-      core_low_fft_edges++;
-    end else begin
-      core_low_fft_edges = 0;
-    end
     if (!core_rst_n || !fft_rst_n) begin
       fft_edges_since_reset = 0;
     end else if (fft_edges_since_reset < 1000) begin
@@ -585,8 +586,8 @@ module cimbalom_tb;
       if (!fft_rst_n && s_axis_tready) begin
         fail("s_axis_tready is high while fft_rst_n is low");
       end
-      if (!core_rst_n && core_low_fft_edges > 3 && s_axis_tready) begin
-        fail("s_axis_tready is high more than three fft_clk cycles into a core reset");
+      if (!core_rst_n && s_axis_tready) begin
+        fail("s_axis_tready is high while core_rst_n is low");
       end
       // Two synchronizer stages and the ready register keep it low for three edges
       if (fft_edges_since_reset >= 1 && fft_edges_since_reset <= 3 && s_axis_tready) begin

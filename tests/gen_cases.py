@@ -28,10 +28,11 @@ OUT_CUT = 4
 # An event line holds its code in tdata[127:120]. WAIT gives the output count
 # to wait for in bits 31:0. RESET gives the core and FFT resets in bits 0 and
 # 1, the length in fft_clk cycles in 15:8, and in bit 16 whether it waits for
-# the next accepted word, then for the core_clk cycles in 31:24. READY gives
-# the m_axis_tready mode, the stall chance out of 256, the longest stall and a
-# seed in 7:0, 15:8, 23:16 and 63:32. LABEL gives the first output index of a
-# case in 119:96 and its name in 95:0.
+# the next accepted word, then for the core_clk cycles in 31:24 and the
+# picoseconds in 47:32. READY gives the m_axis_tready mode (0 high, 1 random
+# stalls, 2 held low), the stall chance out of 256, the longest stall and a
+# seed in 7:0, 15:8, 23:16 and 63:32; it waits for an armed reset to end.
+# LABEL gives the first output index of a case in 119:96 and its name in 95:0.
 EVENT_WAIT = 0x01
 EVENT_RESET = 0x02
 EVENT_READY = 0x03
@@ -40,6 +41,8 @@ EVENT_IDLE = 0x05
 EVENT_SCAN = 0x06
 EVENT_CARRIER = 0x07
 EVENT_LABEL = 0x08
+
+READY_HELD = 2
 
 LOAD_BEGIN = 1
 LOAD_END = 2
@@ -180,9 +183,10 @@ class Case:
     def figure(self, mark, at_next_word=False):
         self.event(EVENT_FIGURE, mark | int(at_next_word) << 8)
 
-    def _reset_event(self, core, fft, armed=False, delay=0):
+    def _reset_event(self, core, fft, armed=False, delay=0, offset_ps=0):
+        check(0 <= offset_ps < 1 << 16, "reset offset outside 16 bits")
         self.event(EVENT_RESET, int(core) | int(fft) << 1 | RESET_CYCLES << 8
-                   | int(armed) << 16 | delay << 24)
+                   | int(armed) << 16 | delay << 24 | offset_ps << 32)
 
     def reset_now(self, core, fft):
         """Reset between packets; a core reset waits for every expected word first."""
@@ -194,7 +198,7 @@ class Case:
         if fft:
             self.model.fft_reset()
 
-    def cut_by_reset(self, packet, at, core, fft, delay, wait=True):
+    def cut_by_reset(self, packet, at, core, fft, delay, wait=True, offset_ps=0):
         """Reset armed on word `at` of a packet, in the middle of its transfer.
 
         After a core reset alone the FFT side goes on with the packet's tail,
@@ -205,7 +209,7 @@ class Case:
         if core and wait:
             self.wait_outputs()
         self.offer(packet[:at])
-        self._reset_event(core, fft, armed=True, delay=delay)
+        self._reset_event(core, fft, armed=True, delay=delay, offset_ps=offset_ps)
         self.offer(packet[at:], abandon_from=1 if fft else None)
 
         # Words up to 8 before the armed one have left the 8-word FIFO
@@ -219,6 +223,14 @@ class Case:
         else:
             self.push(packet[at + LOST_WORDS:])
         self.collect()
+
+    def fft_reset_after(self, packet, delay):
+        """FFT reset a few ns after the last word of a whole packet is taken."""
+        self.offer(packet[:-1])
+        self._reset_event(core=False, fft=True, armed=True, delay=delay)
+        self.offer(packet[-1:])
+        self.push(packet)
+        self.model.fft_reset()
 
     def write(self):
         check(self.expected, f"{self.name}: no expected output")
@@ -868,9 +880,104 @@ def reset_sweep():
     return case
 
 
+def core_phase():
+    case = Case("reset_core_phase")
+    view = scene(40, 48, ports_at((0, 1, 2)), seed=96)
+
+    case.label("setup")
+    reset_traffic(case, view, 60, nrb=1)
+
+    # The core reset falls 0.1 to 2.0 ns after an accepted word, so that the
+    # sweep puts it everywhere in an fft_clk period
+    for step in range(16):
+        case.label(f"phase_{step}")
+        case.cut_by_reset(block(view, 61, step, 60, 4), 36, core=True, fft=False, delay=0,
+                          offset_ps=127 * step)
+        result = reset_traffic(case, view, 62, nrb=1)
+        check(result.flags["length_error"] == 1, "core_phase: tail not flagged")
+    return case
+
+
+# FFT RESET BEHIND A HELD EGRESS
+
+def held_backlog(case, view, occasion):
+    """Four 16-RB blocks sent back to back while m_axis_tready is held low."""
+    case.ready(READY_HELD)
+    return [case.send_block(block(view, occasion, 1 + index, first_rb, 16))
+            for index, first_rb in enumerate((16, 32, 48, 64))]
+
+
+def clean(result):
+    return not any(result.flags.values()) and result.invalid_set == 0
+
+
+def fft_backlog():
+    case = Case("reset_fft_backlog")
+    view = scene(0, stream.CARRIER_RBS, ports_at(range(8)), seed=97)
+    before = config(0, stream.CARRIER_RBS, mask(*range(8)), cdm_groups=1)
+    after = config(0, stream.CARRIER_RBS, mask(0, 1, 6, 7), cdm_groups=1)
+
+    case.label("setup")
+    case.send(coef())
+
+    # With the egress held, the last block's tail and the CONFIG still wait in
+    # the FIFO when the FFT reset comes, 0.1 to 2.9 ns after the CONFIG is taken
+    for delay in range(4):
+        case.label(f"backlog_{delay}")
+        case.send(before)
+        case.send_block(block(view, 63 + delay, 0, 0, 4))
+        case.wait_outputs()
+        results = held_backlog(case, view, 63 + delay)
+        case.fft_reset_after(after, delay)
+        case.ready(0)
+        results.append(case.send_block(block(view, 63 + delay, 5, 200, 2)))
+        check([result.context["serving_mask"] for result in results] == [mask(*range(8))] * 4
+              + [mask(0, 1, 6, 7)] and all(clean(result) for result in results),
+              "backlog: context or flags")
+    return case
+
+
+def fft_coef():
+    case = Case("reset_fft_coef")
+    view = scene(0, stream.CARRIER_RBS, ports_at(range(8), spread=0.8), seed=98)
+    before = config(0, stream.CARRIER_RBS, mask(*range(8)), cdm_groups=1)
+    chosen = [config(0, stream.CARRIER_RBS, mask(*range(8)), cdm_groups=1, ds=ds)
+              for ds in ((255, 0, 0), (255, 255, 0))]
+    sets = coefficients.coefficient_sets()
+
+    # Set 1 takes the first words of set 3, and set 2 those of set 0
+    first = stream.coef_packet(32, sets[3][:2])
+    second = stream.coef_packet(64, sets[0][:6])
+    check(len(first) == 2 and len(second) == 4, "coef: packet lengths")
+
+    for delay in range(4):
+        case.label(f"coef_{delay}")
+        case.send(coef())
+        case.send(before)
+        case.send_block(block(view, 67 + delay, 0, 0, 4))
+        case.wait_outputs()
+        held_backlog(case, view, 67 + delay)
+
+        # The parser holds the first COEF at its header until the backlog has
+        # left the lanes, so the FFT reset finds both COEFs in the FIFO
+        case.send(first)
+        case.fft_reset_after(second, delay)
+        case.ready(0)
+
+        # A block on set 2, then one on set 1
+        for index, (chosen_set, first_rb, nrb) in enumerate(((2, 80, 16), (1, 96, 4))):
+            case.send(chosen[chosen_set - 1])
+            packet = block(view, 67 + delay, 5 + index, first_rb, nrb)
+            result = case.send_block(packet)
+            old = probe([coef(), chosen[chosen_set - 1], packet])
+            check(result.sets == [chosen_set] * 8 and clean(result), "coef: sets or flags")
+            check(not np.array_equal(result.estimates, old.estimates), "coef: set unchanged")
+    return case
+
+
 def main():
     for build in (workload, detection, filtering, packets, stalls, core_resets, fft_resets,
-                  both_resets, reset_sweep):
+                  both_resets, reset_sweep, core_phase, fft_backlog, fft_coef):
         build().write()
 
 
