@@ -180,10 +180,14 @@ specification.
        before the reset state, and the core pops a stale entry, replaying an
        old CONFIG.
      - high
-     - The FFT side clears its write pointer four fft_clk cycles after the
-       reset is asserted, after the reset state has reached the core
-       (specification, Resets).
-     - Bench run ``reset_sweep`` (each reset asserted 0 to 8 core cycles into a word's transfer). An RTL simulation with equal synchronizer delays cannot show the race itself.
+     - An FFT reset clears neither pointer, so no pointer jumps while the
+       core reads. The write pointer is a Gray register that a write
+       changes in one bit, and the entry at the pointer is written under an
+       enable made of registers, so a reset asserted at an edge leaves the
+       old or the next pointer over a whole word. Only a core reset clears
+       the pointers, while the core side is in reset (specification,
+       Resets).
+     - Bench runs ``reset_sweep`` (each reset asserted 0 to 8 core cycles into a word's transfer), ``reset_fft_backlog`` and ``reset_fft_coef`` (an FFT reset with the FIFO full of CONFIG, COEF and BLOCK words). An RTL simulation cannot show a flop resolving at the assertion edge.
    * - DR-21
      - A full-scale port with 20,000 on both subcarriers and both symbols
        sums to 40,000 in the time combine and wraps to -25,536.
@@ -431,8 +435,9 @@ release 1.0 against the budgets. The findings:
      - The project clock report with its segment table, after global route
        of the tree and routed, at SS and FF: ``grt-14`` reads 405.7 ps at
        SS (pin 98.1, distribution 155.9, copy 32.7, levels 119.1 ps on the
-       latest path) and ``cts-16b``, the head's tree, 391.6 ps after a
-       global route of the tree; both miss (runs/route-14.rst).
+       latest path) and ``cts-16b``, the distribution of
+       ``flow/distribution``, 391.6 ps after a global route of the tree;
+       both miss (runs/route-14.rst).
    * - DR-39
      - The trunk share would stay near 94%. The supply-group rule was
        planned for the distribution only, but the levels and gates held

@@ -13,9 +13,13 @@ We hand over a LEF abstract with the reserved M6 and M7 tracks left open,
 Liberty timing models at SS, TT and FF, netlists with and without physical
 cells, SPEF for each corner, a self-contained SDC for each mode, the GDS and
 the routed database. A manifest lists every file with its checksum and the
-commit it was written from. The block is signed off on run ``route-13``,
-release 1.0. The project's own targets that stay open are listed near the
-end of these notes, each with its figure.
+commit it was written from. Release 1.0 is run ``route-13``. It is not
+signed off, because two of the requirements' targets are missed on it: the
+clock insertion delay (501.5 ps against 350 ps) and the clock trunk share on
+M5 to M7 (92.40% against 95%). Both are listed under Open items with the
+other open figures. Release 1.0 was built from RTL with two ingress reset
+faults, which the head's RTL repairs (Resets); the repaired RTL has no
+finished layout yet.
 
 Runs quoted
 -----------
@@ -37,7 +41,7 @@ cell says that it is not yet measured.
        project's reports and the hand-off views
    * - ``route-11``
      - flow of ``9bc0d9a``, RTL of ``bc27aae``
-     - the signed-off layout before the release, built in stages; quoted
+     - the routed layout before the release, built in stages; quoted
        only for comparisons
    * - ``route-10``
      - flow of ``4f66f6e``, RTL of ``bc27aae``
@@ -182,8 +186,13 @@ Clocks
      - 10 ns
      - the FIFO write side
 
-The two clocks are asynchronous, and the chip needs no phase or frequency
-relation between them. Only the ingress FIFO's Gray pointers, each reset
+The two clocks are asynchronous, and the chip needs no phase relation
+between them. The block is rated at the periods in the table, 941 ps and
+2,034.5 ps, a ratio of about 2.16. The minimum reset length and the time
+``s_axis_tready`` takes to rise after a reset are given for those periods,
+and the FFT reset relies on the core seeing it within a few ``fft_clk``
+cycles. A faster ``fft_clk`` or a slower ``core_clk`` needs both figures
+derived again. Only the ingress FIFO's Gray pointers, each reset
 state and the FIFO words cross between them. The pointers and the reset
 states pass through two-flop synchronizers, and the words are read only once
 the synchronized write pointer shows them written. Every crossing is
@@ -287,19 +296,20 @@ Resets
      - south
      - asynchronously
      - through a two-stage ``reset_sync`` on ``clk_core``
-     - 16 ``fft_clk`` cycles (32.6 ns, 35 ``core_clk`` cycles)
+     - 16 ``fft_clk`` cycles and 35 ``core_clk`` cycles, whichever is longer
    * - ``fft_rst_n``, low active
      - west
      - asynchronously
      - through a two-stage ``reset_sync`` on ``clk_fft``
-     - 16 ``fft_clk`` cycles (32.6 ns)
+     - 16 ``fft_clk`` cycles and 35 ``core_clk`` cycles, whichever is longer
 
 A shorter pulse is not supported. The minimum covers the other domain's
-synchronizer, the four-cycle delay before the FIFO write pointer clears and
-the deepest core pipeline. The two resets may come in any order. A core
-reset drops every block in flight and cuts the output packet being sent
-without ``tlast``, and ``s_axis_tready`` stays low until both sides are out
-of reset and agree (*Cimbalom-MUD interface*, Where requests meet). With
+synchronizer and the deepest core pipeline. The two resets may come in any
+order. A core reset drops every block in flight and cuts the output packet
+being sent without ``tlast``. Either reset pin masks ``s_axis_tready`` at
+once, and after a core reset it stays low until both sides are out of reset
+and agree. An FFT reset alone keeps every word the port took before it
+(*Cimbalom-MUD interface*, Where requests meet). With
 ``test_mode`` at 1 both synchronizers are bypassed. Every other flop has a
 synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 one.
@@ -620,8 +630,10 @@ and the static drop is 1.79% on VDD and 1.64% on VSS. Hold at FF has 4.9 ps
 to spare; flat timing of a top with the block's netlist and parasitics can
 read hold a few ps worse than the block alone, so the chip's own flat
 analysis, not the Liberty model, should judge hold at the block's inputs
-and inside it. The items below are the project's own targets that stay
-missed, and the test figures under their bars.
+and inside it. The project's own checks in the same ``make signoff`` ended
+``SIGN-OFF CHECKS OPEN``, so release 1.0 is not signed off. The first two
+items below are the requirements' targets that stay missed, and the others
+are test figures under their bars.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +727,7 @@ Known limitations
      - not yet measured
      - ``route-6``
    * - A reset shorter than the minimum is not supported.
-     - 16 ``fft_clk`` cycles (32.6 ns)
+     - 16 ``fft_clk`` cycles and 35 ``core_clk`` cycles, whichever is longer
      - *Cimbalom-MUD interface*, Where requests meet
 
 Flow commands
@@ -923,8 +935,8 @@ Work closed
   with two later changes named in the specification (RTL freeze): a
   constant bit of ``delay_spread`` for the register comparison, and the
   egress's registered output stage of ``bc27aae`` for the setup miss of
-  ``route-6``;
-* self-checking testbench with nine runs, all passing on the RTL;
+  ``route-6``, and the ingress reset repair for two reset faults;
+* self-checking testbench with twelve runs, all passing on the RTL;
 * four-state reset check in Icarus (``tests/four_state``), with its
   self-test without reset;
 * constraints for ``func`` and ``shift``;
@@ -981,10 +993,11 @@ whole runs of ``route-11`` passed lock as well.
 Open points
 ~~~~~~~~~~~
 
-* the fourth attempt at the insertion delay and the trunk share is the new
-  core clock distribution of the tree stage (specification, Clocks; runs
-  ``grt-14`` and ``route-14``, runs/route-14.rst). It is not released, and
-  its figures replace none of release 1.0's;
+* the fourth attempt at the insertion delay and the trunk share is the
+  equal-length core clock distribution of ``flow/distribution``, built with
+  ``CLOCK_DISTRIBUTION=1`` (specification, Clocks; runs ``grt-14`` and
+  ``route-14``, runs/route-14.rst). It is not released, and its figures
+  replace none of release 1.0's;
 * the detailed router peaks at 44 to 46.6 GB, because it keeps every
   finished worker of a batch of up to 1,024 until the batch ends (about
   32 MB a worker); neither the thread count nor the allocator changes that,

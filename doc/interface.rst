@@ -58,7 +58,8 @@ Ports
      - out
      - 1
      - ``fft_clk``
-     - registered; low while either side is in reset
+     - registered, and masked by both reset pins; low while either side is in
+       reset
    * - ``m_axis_tdata``
      - out
      - 256
@@ -68,7 +69,9 @@ Ports
      - out
      - 1
      - ``core_clk``
-     - registered; low during a core reset
+     - registered; low from the first ``core_clk`` edge after ``core_rst_n``
+       falls, for as long as it is low. A word taken at that edge is the last
+       of the packet that the reset cuts
    * - ``m_axis_tlast``
      - out
      - 1
@@ -322,21 +325,23 @@ Where requests meet
      - all errors before that block's last word go into its header
    * - ``core_rst_n`` alone
      - drops every block in flight and the output packet being sent (cut
-       without ``tlast``), empties the FIFO, restores the CONFIG defaults and
-       marks every coefficient set invalid. ``s_axis_tready`` is low from at
-       most three ``fft_clk`` cycles after the reset is asserted until both
-       sides agree again after it is released
+       without ``tlast``), empties the FIFO, restores the CONFIG defaults,
+       marks every coefficient set invalid and clears the error flags.
+       ``s_axis_tready`` falls at once and stays low until both sides agree
+       again after the reset is released
    * - ``fft_rst_n`` alone
-     - ``s_axis_tready`` falls at once; the packet being received is dropped
+     - ``s_axis_tready`` falls at once. Every word taken before the reset
+       stays in the FIFO and is parsed. The packet being received is dropped
        as a length error when the next start-of-packet word reaches the
-       parser; blocks already received, the configuration and the
+       parser. Blocks already received, the configuration and the
        coefficients are kept
    * - both resets
      - as a core reset
    * - a word offered in the first cycle after a reset ends
-     - not accepted: ``s_axis_tready`` rises only after both sides have
-       left reset and the pointers agree, and is seen by the source before a
-       transfer happens
+     - not accepted. At the rated clocks ``s_axis_tready`` rises within
+       four ``fft_clk`` cycles after the later reset ends, where the FIFO has
+       room, and is seen by the source before a transfer happens
 
-Each reset must stay low for at least 16 ``fft_clk`` cycles (32.6 ns). A
+Each reset must stay low for at least 16 ``fft_clk`` cycles and 35
+``core_clk`` cycles, whichever is longer (32.9 ns at the rated clocks). A
 shorter pulse is not supported.

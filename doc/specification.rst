@@ -358,8 +358,8 @@ starts a packet at every start-of-packet word:
 * an unknown type is dropped up to ``tlast`` as a type error;
 * a CONFIG with an out-of-range field, a BLOCK that lies outside the
   allocation, whose guard flags disagree with the allocation, or that comes
-  before any CONFIG, and a COEF whose range exceeds the memory, are dropped as
-  field errors.
+  before any CONFIG, and a COEF whose ``count`` is 0 or whose range exceeds
+  the memory, are dropped as field errors.
 
 Each error sets a flag that the next output header carries and clears.
 
@@ -389,7 +389,8 @@ A COEF packet writes its words only after every earlier block has left the
 filter lanes (the parser stalls at the COEF header until then), so blocks
 before it use the old coefficients and blocks after it the new ones. A COEF
 packet that ends correctly marks every set that it touched valid; one cut
-short or overlong marks them invalid. All sets are invalid after a core reset.
+short or overlong marks them invalid. The words of its range are then
+undefined until a COEF writes them. All sets are invalid after a core reset.
 
 Clocks
 ------
@@ -433,87 +434,44 @@ skew that way). Every gate's test pin is on the test-enable net ``scan_en``,
 so all gates pass the clock in ``shift``.
 
 The tree builder makes only the ``clk_fft`` tree. ``clk_core`` is built to
-its budget by the flow's own tree stage (``flow/cts_pre.tcl`` with
-``flow/clock_distribution.tcl``):
+its budget by the flow's own tree stage (``flow/cts_pre.tcl``):
 
-* one SLVT BUFx24 at the ``core_clk`` pin drives an unrepeated feed to the
-  root of the distribution;
-* the distribution is binary, four levels deep, down to 16 taps, with two
-  SLVT BUFx24 at each of its 15 branch points, one for each leg, and no
-  buffer at a tap. The
-  registers are cut in halves at the median of alternate axes, x first, so
-  each tap serves about a sixteenth of them from its group's centroid;
-* every branch point lies halfway along a shortest path between its two
-  children, so its legs have equal length, and every branch point and tap
-  lies in the logic columns or the mid-height band, at least one strap pitch
-  (5.4 um) from a macro edge;
-* each root gate is cloned at every tap whose group holds at least 64 of its
-  registers, and its registers in other groups go to the nearest tap with a
-  copy. A copy is an SLVT ICGx8DC on the unit's one registered enable and on
-  ``scan_en``, drives at most four first-level buffers, and lies 40% of the
-  way from its tap towards its loads, so that the cells of one tap do not
-  share one stretch of rail. The ungated registers get an SLVT BUFx16f in
-  place of a copy;
-* below a copy there are exactly two levels: first-level SLVT BUFx24
-  buffers with at most eight leaves, and leaf SLVT BUFx16f buffers with at
-  most 32 registers within 40 um of half perimeter. A leaf gate of the
-  parser or the FIFO stands in for a leaf, or for a first-level buffer when
-  its registers exceed a leaf, and is then cloned once for every four of its
-  leaves;
-* delay cells (SLVT BUFx2) in front of a child bring it towards the latest
-  register of its latest sibling, both taken without their own delay cells,
-  in whole cells that never pass it, so the latest path of every net has
-  none. A delay cell takes 21 to 41 ps at SS, depending on its load.
+* a BUFx16f at the ``core_clk`` pin, so that the port's driving cell sees
+  one small load, and a feed of repeaters to a hub near the die centre;
+* from the hub, one line of repeaters every 70 um to each root gate, and
+  each root gate (an SLVT ICGx5) at the centroid of its registers;
+* four buffer levels below each gate, split top-down, with leaves of at most
+  32 registers; the ungated registers and the leaf gates of the parser and
+  the FIFO hang on a line of their own;
+* delay cells (SLVT BUFx2, about 15 ps) in front of each branch that is
+  early against its latest sibling.
 
-The routed ECO (``flow/eco_route.tcl``) still splits every leaf that drives
-registers alone and has an edge over 50 ps at SS into groups of at most
-40 um half perimeter, each behind a copy of the leaf buffer on the same
-input net (release 1.0, ``route-13``: 13 leaves, 42 copies). With leaves
-bounded at the tree stage it should find few.
+The tree stage bounds a leaf by its register count only, and a leaf whose
+registers spread over the banks they serve gives them a slow edge
+(``route-10``: 170.2 ps at SS over 54.6 x 81.8 um, against sign-off's 60 ps
+at TT). The routed ECO (``flow/eco_route.tcl``) therefore splits every leaf
+that drives registers alone and has an edge over 50 ps at SS into groups of
+at most 40 um half perimeter; each group away from the buffer gets a copy of
+it at its centroid on the same input net, so no register changes its number
+of levels (``route-11``: 13 leaves, 38 copies, no register pin over the
+limit).
 
-The feed and the branch nets are routed under a double-width,
-double-spacing rule on M4 to M7: 0.064 um of M6 or M7 with its spacing fits
-the 0.288 um between two reserved wires. Before the detailed route the
-horizontal guides of every trunk net leave the M6 supply groups
-(``flow/route_trunk.tcl``), because the group's M5 to M6 vias take the free
-M6 tracks at every M5 strap, and a trunk wire on M6 there drops to M4.
+The trunk rule counts every shape of a trunk net below M5. On ``route-11``,
+822 of the trunk's 1,229.7 um below M5 lay within 1 um of its 2,115 pins,
+about 0.39 um a pin, and most of the rest was M4 where the global router
+had put horizontal trunk segments on M6 inside an M6 supply group: the
+group's M5 to M6 vias take the free M6 tracks at every M5 strap, so the
+detailed router drops to M4 there. The routed ECO can move those guides to
+the nearest gcell rows outside the groups (``ECO_TRUNK_GUIDES``,
+``flow/trunk_guides.tcl``), which on trial ``route-12`` took the wiring
+below M5 to 872.6 um and the share to 94.74%; it stays off until a layout
+made with it has passed sign-off. Of what remains, 752 um lies within 1 um
+of a pin, so the share reaches 95% only with fewer trunk pins for the
+trunk's length, that is fewer and stronger cells in the levels above the
+leaves.
 
-The insertion budget of 350 ps at SS is set against the project clock
-report, which cuts each register's path at the root branch buffer, the copy
-and the first level. The figures are the parts of the latest register's
-path after the global route of ``grt-14``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - segment
-     - budget
-     - ``grt-14``, SS
-   * - pin: port driver, pin buffer and feed
-     - 70 ps
-     - 98.1 ps
-   * - distribution: root to the tap
-     - 150 ps
-     - 155.9 ps
-   * - gate copy
-     - 45 ps
-     - 32.7 ps
-   * - two levels
-     - 65 ps
-     - 119.1 ps
-   * - margin
-     - 20 ps
-     - none: 405.7 ps
-
-The port's driving cell takes 40.8 ps of the pin segment, because it drives
-the 8 fF port load as well as the pin buffer. The latest register of
-``grt-14`` lies below a parser leaf gate with nine leaves, which is why leaf
-gates wider than a leaf are now cloned (runs/route-14.rst).
-
-The SRAM clock pins are left out of the tree. Each hangs on the tap nearest
-its pin through an ungated pair, a BUFx16f at the tap for the copy and a
-BUFx12f at the pin for the first level, with at most two delay cells at its
-head. Its clock is set 0 to 40 ps ahead of
+The SRAM clock pins are left out of the tree and each hangs on the line of
+the unit that drives most of its inputs. Its clock is set 0 to 40 ps ahead of
 the mean arrival at those registers at SS (20 ps aimed at), which bounds
 skew. Tree-stage figures use placement parasitics, so the branches and the
 SRAM clocks are balanced again on a global route of the tree
@@ -560,6 +518,89 @@ lines follow from one south-edge pin and domains of up to 186 x 192 um (the
 sequencer with the writer, whose registers sit at all six estimate banks),
 about 0.45 ps a micron with repeaters.
 
+Core clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The fourth attempt at the insertion delay and the trunk share is an
+equal-length distribution, which the tree stage builds from
+``flow/distribution`` when the flow runs with ``CLOCK_DISTRIBUTION=1``. It
+has been judged after global route only, and no layout is built with it
+(runs/route-14.rst):
+
+* one SLVT BUFx24 at the ``core_clk`` pin drives an unrepeated feed to the
+  root of the distribution;
+* the distribution is binary, four levels deep, down to 16 taps, with two
+  SLVT BUFx24 at each of its 15 branch points, one for each leg, and no
+  buffer at a tap. The
+  registers are cut in halves at the median of alternate axes, x first, so
+  each tap serves about a sixteenth of them from its group's centroid;
+* every branch point lies halfway along a shortest path between its two
+  children, so its legs have equal length, and every branch point and tap
+  lies in the logic columns or the mid-height band, at least one strap pitch
+  (5.4 um) from a macro edge;
+* each root gate is cloned at every tap whose group holds at least 64 of its
+  registers, and its registers in other groups go to the nearest tap with a
+  copy. A copy is an SLVT ICGx8DC on the unit's one registered enable and on
+  ``scan_en``, drives at most four first-level buffers, and lies 40% of the
+  way from its tap towards its loads, so that the cells of one tap do not
+  share one stretch of rail. The ungated registers get an SLVT BUFx16f in
+  place of a copy;
+* below a copy there are exactly two levels: first-level SLVT BUFx24
+  buffers with at most eight leaves, and leaf SLVT BUFx16f buffers with at
+  most 32 registers within 40 um of half perimeter. A leaf gate of the
+  parser or the FIFO stands in for a leaf, or for a first-level buffer when
+  its registers exceed a leaf, and is then cloned once for every four of its
+  leaves;
+* delay cells (SLVT BUFx2) in front of a child bring it towards the latest
+  register of its latest sibling, both taken without their own delay cells,
+  in whole cells that never pass it, so the latest path of every net has
+  none. A delay cell takes 21 to 41 ps at SS, depending on its load.
+
+With leaves bounded at the tree stage the routed ECO's leaf split should
+find few.
+
+The feed and the branch nets are routed under a double-width,
+double-spacing rule on M4 to M7: 0.064 um of M6 or M7 with its spacing fits
+the 0.288 um between two reserved wires. Before the detailed route the
+horizontal guides of every trunk net leave the M6 supply groups
+(``flow/distribution/route_trunk.tcl``), because the group's M5 to M6 vias take the free
+M6 tracks at every M5 strap, and a trunk wire on M6 there drops to M4.
+
+The insertion budget of 350 ps at SS is set against the project clock
+report, which cuts each register's path at the root branch buffer, the copy
+and the first level. The figures are the parts of the latest register's
+path after the global route of ``grt-14``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - budget
+     - ``grt-14``, SS
+   * - pin: port driver, pin buffer and feed
+     - 70 ps
+     - 98.1 ps
+   * - distribution: root to the tap
+     - 150 ps
+     - 155.9 ps
+   * - gate copy
+     - 45 ps
+     - 32.7 ps
+   * - two levels
+     - 65 ps
+     - 119.1 ps
+   * - margin
+     - 20 ps
+     - none: 405.7 ps
+
+The port's driving cell takes 40.8 ps of the pin segment, because it drives
+the 8 fF port load as well as the pin buffer. The latest register of
+``grt-14`` lies below a parser leaf gate with nine leaves, which is why leaf
+gates wider than a leaf are now cloned (runs/route-14.rst). The SRAM clock
+pins hang on the tap nearest each pin through an ungated pair, a BUFx16f at
+the tap for the copy and a BUFx12f at the pin for the first level, with at
+most two delay cells at its head.
+
 Resets
 ------
 
@@ -569,32 +610,39 @@ synchronizers are bypassed when ``test_mode`` is 1. Every other flop uses a
 synchronous reset or none, because no ASAP7 scan flop has an asynchronous
 reset.
 
-Each reset must be held low for at least 16 ``fft_clk`` cycles (32.6 ns, 35
-``core_clk`` cycles). That covers the synchronizer of the other domain
-(three cycles of the slower clock), the four-cycle delay before the FIFO write
-pointer clears, and the deepest pipeline of the core (under 30 cycles).
+Each reset must be held low for at least 16 ``fft_clk`` cycles and 35
+``core_clk`` cycles, whichever is longer. That covers the synchronizer of the
+other domain (three cycles of the slower clock) and the deepest pipeline of
+the core (under 30 cycles).
 
-* **Core reset alone.** Every block in flight is dropped, the configuration
-  and the coefficient validity return to their defaults, and the egress holds
-  ``m_axis_tvalid`` low. The FIFO is emptied: the FFT side sees the core reset
-  through a synchronizer, holds ``s_axis_tready`` low and clears its write
-  pointer. The FFT side's in-packet flag is kept, so the rest of a packet cut
-  by the core reset reaches the parser without start-of-packet and is dropped
-  as a length error.
+* **Core reset alone.** Every block in flight is dropped, the configuration,
+  the coefficient validity and the error flags return to their defaults, and
+  the egress holds ``m_axis_tvalid`` low. The FIFO is emptied: the FFT side
+  sees the core reset through a synchronizer and clears its write pointer,
+  and the core side clears its read pointer. ``s_axis_tready`` is masked at
+  once by a stage on ``fft_clk`` that ``core_rst_n`` sets asynchronously
+  (``u_core_reset_fft_sync``), and stays low until the synchronized core
+  reset has ended and the FFT side sees the pointers agree. The FFT side's
+  in-packet flag is kept, so the rest of a packet cut by the core reset
+  reaches the parser without start-of-packet and is dropped as a length
+  error.
 * **FFT reset alone.** The FFT side holds ``s_axis_tready`` low at once and
-  clears its in-packet flag. Its write pointer is cleared only four
-  ``fft_clk`` cycles after the reset is asserted, after the reset state has
-  reached the core side, so that the core never reads a stale entry on a
-  pointer change that outruns the reset state. The core side stops reading
-  while it sees the FFT reset and clears its read pointer. A packet cut by the
-  FFT reset is dropped by the parser as a length error when the next
-  start-of-packet word arrives. The configuration and the blocks already
-  parsed are kept.
+  clears its in-packet flag. Neither pointer is cleared and the core side
+  goes on reading, so every word taken before the reset is parsed. A packet
+  cut by the FFT reset is dropped by the parser as a length error when the
+  next start-of-packet word arrives. The configuration, the coefficients and
+  the blocks already received are kept. ``s_axis_tready`` rises again once
+  the reset has ended and the FIFO has room.
 * **Both.** The two proceed independently; the result is that of a core reset.
 
-``s_axis_tready`` stays low until both sides are out of reset and the read and
-write pointers agree. No port accepts a transfer while the logic behind it is
-in reset.
+An asynchronous reset can change ``s_axis_tready`` close to an ``fft_clk``
+edge, so the write side is built to stay coherent whichever way that edge
+resolves. The entry at the write pointer takes the port's word on every
+cycle in which ``tready`` may be high, under an enable made of registers
+alone, and the write pointer is a Gray register in which a write flips
+exactly one bit. The pointer therefore either stays or moves one step past a
+word written whole, and the core never reads a stale or partly written
+entry. No port accepts a transfer while the logic behind it is in reset.
 
 Test
 ----
@@ -919,6 +967,10 @@ Throughput
    * - 273-RB carrier (17 full blocks, one of 1 RB, fill and drain)
      - about 27,900
 
+The carrier figure runs from the first BLOCK header taken on ``s_axis`` to
+the last ``tlast`` taken on ``m_axis``, with CONFIG and COEF loaded before,
+the stream at the full FFT rate and ``m_axis_tready`` held at 1.
+
 The filter is the bottleneck, so ``s_axis_tready`` falls for part of every
 block. The despreader's 1,290 cycles hide behind the previous block's filtering
 except for the first block of an allocation. The testbench's workload run
@@ -959,6 +1011,16 @@ Changes after the freeze:
        ``m_axis_tready`` into 9 buffer entries, because every entry shifted on
        a transfer and the port reached all 1,032 entry registers. It now
        reaches 264 (the output stage and the pointers).
+   * - ``ingress_fifo``: an FFT reset alone clears neither pointer, the
+       write pointer is a Gray register alone, and the entry at the write
+       pointer is written whenever the registered ready is high. A stage on
+       ``fft_clk`` that ``core_rst_n`` sets (``u_core_reset_fft_sync`` in
+       ``cimbalom_mud``) masks ``s_axis_tready``
+     - Bench runs ``reset_fft_backlog`` and ``reset_fft_coef`` failed: an
+       FFT reset threw away the words still in the FIFO, a whole CONFIG or
+       COEF among them. Bench run ``reset_core_phase`` failed:
+       ``s_axis_tready`` stayed high for three ``fft_clk`` edges after
+       ``core_rst_n`` fell.
 
 The same report's other mismatches, 676 registers in the sequencer's prefetch
 and window registers among others, came from synthesis. Yosys merged the
