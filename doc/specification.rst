@@ -973,9 +973,13 @@ the stream at the full FFT rate and ``m_axis_tready`` held at 1.
 
 The filter is the bottleneck, so ``s_axis_tready`` falls for part of every
 block. The despreader's 1,290 cycles hide behind the previous block's filtering
-except for the first block of an allocation. The testbench's workload run
-measures 28,911 cycles for the carrier. The budget is 30,000 cycles, so a block change and lost arbitration may
-cost at most about 100 cycles per block.
+except for the first block of an allocation. In a steady stream at the full
+FFT rate, each block's last output word leaves at most its lane schedule or
+three core cycles a body word after the previous block's, whichever is more,
+plus 100 core cycles. The testbench's workload run checks that bound, and
+measures 23 cycles over it at worst (a 16-RB block of 8 ports, 1,559 cycles
+against its schedule of 1,536) and 28,907 cycles for the carrier, against
+the budget of 30,000.
 
 Power
 -----

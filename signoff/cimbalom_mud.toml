@@ -125,9 +125,9 @@ reason = "FFT reset pin, asserted asynchronously and released through reset_sync
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.reset_functional", "u_fft_reset_sync.reset_functional"]
+from = ["u_core_reset_sync.reset_functional"]
 modes = ["func"]
-reason = "each side's reset state reaches the other clock through a two-flop sync_bit"
+reason = "the core side's reset state reaches the FIFO's write side on clk_fft through a two-flop sync_bit"
 
 [[crossing]]
 scheme = "qualified"

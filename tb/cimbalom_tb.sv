@@ -31,12 +31,23 @@ module cimbalom_tb;
   localparam real FFT_PERIOD  = 2.0345;
   localparam real FFT_PHASE   = 0.7183;
   localparam real DRIVE_DELAY = 0.010;
-  localparam int  START_RESET_CYCLES = 16;
+  localparam real CORE_RATED_PERIOD  = 0.941;
+  localparam int  RESET_FFT_CYCLES   = 16;
+  localparam int  RESET_CORE_CYCLES  = 35;
+  localparam int  READY_RISE_CYCLES  = 4;
   localparam int  WATCHDOG_CYCLES    = 20000;
   localparam int  LIMIT_CYCLES       = 600000;
   localparam int  DRAIN_CYCLES       = 1000;
   localparam int  CARRIER_BOUND      = 30000;
+  localparam int  BLOCK_EXCESS_BOUND = 100;
   localparam int  MAX_ERRORS         = 8;
+
+  // LANE SCHEDULE
+
+  localparam int LANES            = 2;
+  localparam int JOB_CYCLES       = 24;
+  localparam int RB_WORDS         = 24;
+  localparam int BODY_WORD_CYCLES = 3;
 
   // DESIGN
 
@@ -98,6 +109,8 @@ module cimbalom_tb;
   bit           judge_core;
   int           fft_edges_since_reset;
   int           core_low_core_edges;
+  int           core_low_last_edge;
+  real          core_edge_time;
   bit           held_valid;
   logic [255:0] held_data;
   logic         held_last;
@@ -110,7 +123,20 @@ module cimbalom_tb;
   int           reset_length;
   int           reset_delay;
   int           reset_offset_ps;
+  bit           reset_room;
   event         reset_go;
+
+  // The reset and output monitors can wake while the design settles at time
+  // 0, before the driver starts, so their state is set where it is declared.
+  bit           monitors_on = 0;
+  real          core_reset_fell = -1.0;
+  real          fft_reset_fell = -1.0;
+  bit           reset_low = 0;
+  bit           reset_emptied = 0;
+  real          release_time = 0.0;
+  bit           rise_pending = 0;
+  int           rise_count = 0;
+  real          rise_largest = 0.0;
 
   int           ready_mode;
   int           ready_probability;
@@ -123,6 +149,15 @@ module cimbalom_tb;
   bit           carrier_running;
   int unsigned  carrier_start;
   int           carrier_end;
+
+  bit           packet_start;
+  logic [255:0] packet_header;
+  bit           block_end_seen;
+  int unsigned  block_end;
+  int           blocks_timed;
+  bit           excess_seen;
+  int           excess_worst;
+  string        excess_text;
 
   string        label_name [0:255];
   int           label_first [0:255];
@@ -180,6 +215,10 @@ module cimbalom_tb;
   task automatic stop_run();
     if (!finished) begin
       finished = 1;
+      if (rise_count > 0) begin
+        $display("s_axis_tready rose at most %0.2f fft_clk cycles after the end of %0d resets", rise_largest,
+                 rise_count);
+      end
       $display("%0d errors, %0d of %0d output words, input line %0d of %0d",
                errors, out_index, out_count, in_line, in_count);
       if (errors == 0) begin
@@ -242,6 +281,22 @@ module cimbalom_tb;
       end
     end
     $display("case %s: %0d input lines, %0d expected output words", test_name, in_count, out_count);
+  endtask
+
+  // RESET LENGTH
+
+  // 16 fft_clk cycles and 35 core_clk cycles, whichever is longer
+  function automatic real reset_minimum();
+    real fft_part = RESET_FFT_CYCLES * FFT_PERIOD;
+    real core_part = RESET_CORE_CYCLES * core_period;
+    return fft_part > core_part ? fft_part : core_part;
+  endfunction
+
+  task automatic check_reset_length(string pin, real fell);
+    if (fell >= 0.0 && $realtime - fell < reset_minimum()) begin
+      fail($sformatf("%s was low for %0.3f ns, under the minimum of %0.3f ns", pin, $realtime - fell,
+                     reset_minimum()));
+    end
   endtask
 
   // INPUT STREAM
@@ -335,8 +390,10 @@ module cimbalom_tb;
         reset_length = int'(data[15:8]);
         reset_delay = int'(data[31:24]);
         reset_offset_ps = int'(data[47:32]);
-        if (reset_length < 16) begin
-          fail("case asks for a reset shorter than 16 fft_clk cycles");
+        reset_room = data[17];
+        if (reset_length * FFT_PERIOD < reset_minimum()) begin
+          fail($sformatf("case asks for a reset of %0d fft_clk cycles, under 16 fft_clk and 35 core_clk cycles",
+                         reset_length));
         end
         if (data[16]) begin
           reset_armed = 1;
@@ -425,6 +482,7 @@ module cimbalom_tb;
 
   initial begin : driver
     int first_line;
+    real reset_begin;
 
     core_rst_n = 1'b1;
     fft_rst_n = 1'b1;
@@ -446,6 +504,8 @@ module cimbalom_tb;
     judge_core = 0;
     fft_edges_since_reset = 0;
     core_low_core_edges = 0;
+    core_low_last_edge = 0;
+    core_edge_time = 0.0;
     held_valid = 0;
     held_data = '0;
     held_last = 1'b0;
@@ -457,6 +517,7 @@ module cimbalom_tb;
     reset_length = 16;
     reset_delay = 0;
     reset_offset_ps = 0;
+    reset_room = 0;
     ready_mode = 0;
     ready_probability = 0;
     ready_max_stall = 1;
@@ -467,6 +528,14 @@ module cimbalom_tb;
     carrier_running = 0;
     carrier_start = 0;
     carrier_end = 0;
+    packet_start = 1;
+    packet_header = '0;
+    block_end_seen = 0;
+    block_end = 0;
+    blocks_timed = 0;
+    excess_seen = 0;
+    excess_worst = 0;
+    excess_text = "";
     label_count = 0;
 
     load_case();
@@ -489,7 +558,9 @@ module cimbalom_tb;
     core_rst_n = 1'b0;
     fft_rst_n = 1'b0;
     judge_fft = 1;
-    for (int i = 0; i < START_RESET_CYCLES; i++) begin
+    monitors_on = 1;
+    reset_begin = $realtime;
+    while ($realtime - reset_begin < reset_minimum()) begin
       drive_point();
     end
     core_rst_n = 1'b1;
@@ -547,6 +618,56 @@ module cimbalom_tb;
     end
   end
 
+  // RESET MONITOR
+
+  always @(negedge core_rst_n) begin
+    core_reset_fell = $realtime;
+    reset_low = 1;
+    reset_emptied = 1;
+    rise_pending = 0;
+  end
+
+  always @(negedge fft_rst_n) begin
+    fft_reset_fell = $realtime;
+    reset_low = 1;
+    rise_pending = 0;
+  end
+
+  always @(posedge core_rst_n) begin
+    check_reset_length("core_rst_n", core_reset_fell);
+  end
+
+  always @(posedge fft_rst_n) begin
+    check_reset_length("fft_rst_n", fft_reset_fell);
+  end
+
+  // S_AXIS_TREADY RISE
+
+  // The rise is timed only where the bench knows that the FIFO has room:
+  // after a core reset, which empties it, and after an FFT reset that the
+  // case marks as coming when every word sent has been read.
+  always @(posedge core_rst_n or posedge fft_rst_n) begin
+    if (core_rst_n && fft_rst_n && reset_low) begin
+      reset_low = 0;
+      release_time = $realtime;
+      rise_pending = monitors_on && (reset_emptied || reset_room);
+      reset_emptied = 0;
+      reset_room = 0;
+    end
+  end
+
+  always @(posedge s_axis_tready) begin
+    real rise;
+    if (rise_pending) begin
+      rise = ($realtime - release_time) / FFT_PERIOD;
+      rise_pending = 0;
+      rise_count++;
+      if (rise > rise_largest) begin
+        rise_largest = rise;
+      end
+    end
+  end
+
   // M_AXIS_TREADY
 
   always @(negedge core_clk) begin
@@ -594,6 +715,14 @@ module cimbalom_tb;
         fail("s_axis_tready is high in the first three fft_clk cycles after a reset");
       end
 
+      // Hold to the four cycles only at the rated clocks, for which they are documented
+      if (rise_pending && $realtime - release_time > READY_RISE_CYCLES * FFT_PERIOD) begin
+        rise_pending = 0;
+        if (core_period > 0.99 * CORE_RATED_PERIOD && core_period < 1.01 * CORE_RATED_PERIOD) begin
+          fail("s_axis_tready has not risen four fft_clk cycles after the later reset ended");
+        end
+      end
+
       if (s_axis_tvalid && s_axis_tready) begin
         fft_accepted++;
         last_progress = core_cycle;
@@ -614,6 +743,68 @@ module cimbalom_tb;
     end
   end
 
+  // BLOCK THROUGHPUT
+
+  // The allocation's edge RBs form groups of their own, and the other RBs go
+  // LANES to a group
+  function automatic int lane_schedule(logic [255:0] header);
+    int nrb = int'(header[29:25]);
+    int ports = int'(header[92:89]);
+    int edges = int'(!header[30]) + int'(!header[31]);
+    if (edges > nrb) begin
+      edges = nrb;
+    end
+    return ports * (edges + (nrb - edges + LANES - 1) / LANES) * JOB_CYCLES;
+  endfunction
+
+  function automatic int body_words(logic [255:0] header);
+    return RB_WORDS * (int'(header[29:25]) + int'(header[30]) + int'(header[31]));
+  endfunction
+
+  // Core cycles from the previous block's tlast to this one's, against the
+  // lane schedule or the despreader's three cycles a body word. The carrier's
+  // first block has no previous block and is not timed.
+  task automatic time_block();
+    int gap;
+    int bound;
+    if (packet_start) begin
+      packet_header = m_axis_tdata;
+    end
+    packet_start = m_axis_tlast;
+    if (!m_axis_tlast || !carrier_running) begin
+      return;
+    end
+
+    if (block_end_seen) begin
+      gap = int'(core_cycle - block_end);
+      bound = lane_schedule(packet_header);
+      if (BODY_WORD_CYCLES * body_words(packet_header) > bound) begin
+        bound = BODY_WORD_CYCLES * body_words(packet_header);
+      end
+      blocks_timed++;
+      if (gap - bound > BLOCK_EXCESS_BOUND) begin
+        fail({$sformatf("block at first_rb %0d came %0d core_clk cycles after the previous block, ",
+                        int'(packet_header[24:16]), gap),
+              $sformatf("%0d over the larger of lane schedule %0d and %0d body words (%0d cycles), ", gap - bound,
+                        lane_schedule(packet_header), body_words(packet_header),
+                        BODY_WORD_CYCLES * body_words(packet_header)),
+              $sformatf("beyond the bound of %0d", BLOCK_EXCESS_BOUND)});
+      end
+      if (!excess_seen || gap - bound > excess_worst) begin
+        excess_seen = 1;
+        excess_worst = gap - bound;
+        excess_text = $sformatf("block of the largest excess: first_rb %0d, %0d RBs, %0d ports",
+                                int'(packet_header[24:16]), int'(packet_header[29:25]), int'(packet_header[92:89]));
+        excess_text = {excess_text, $sformatf(", %0d core_clk cycles after the previous block, lane schedule %0d",
+                                              gap, lane_schedule(packet_header))};
+        excess_text = {excess_text, $sformatf(", %0d body words (%0d cycles)", body_words(packet_header),
+                                              BODY_WORD_CYCLES * body_words(packet_header))};
+      end
+    end
+    block_end = core_cycle;
+    block_end_seen = 1;
+  endtask
+
   // M_AXIS MONITOR
 
   task automatic check_output();
@@ -631,9 +822,15 @@ module cimbalom_tb;
                      expected[OUT_IGNORE] ? " (tdata not compared)" : "", m_axis_tdata, m_axis_tlast));
     end
     out_index++;
+    time_block();
     if (carrier_running && out_index == carrier_end) begin
       carrier_running = 0;
       $display("FIGURE carrier_cycles %0d", core_cycle - carrier_start);
+      if (excess_seen) begin
+        $display("FIGURE block_excess_cycles %0d", excess_worst);
+        $display("%s", excess_text);
+        $display("%0d blocks timed against the bound of %0d core_clk cycles", blocks_timed, BLOCK_EXCESS_BOUND);
+      end
       if (core_cycle - carrier_start > CARRIER_BOUND) begin
         fail($sformatf("carrier took %0d core_clk cycles, over the budget of %0d", core_cycle - carrier_start,
                        CARRIER_BOUND));
@@ -641,8 +838,17 @@ module cimbalom_tb;
     end
   endtask
 
+  // Registered m_axis_tvalid
+  always @(m_axis_tvalid) begin
+    if (monitors_on && judge_core && !finished && $realtime != core_edge_time) begin
+      fail("m_axis_tvalid changed between core_clk edges");
+    end
+  end
+
   always @(posedge core_clk) begin
     core_cycle++;
+    core_edge_time = $realtime;
+    core_low_last_edge = core_low_core_edges;
     if (!core_rst_n) begin
       core_low_core_edges++;
     end else begin
@@ -657,17 +863,22 @@ module cimbalom_tb;
         fail("m_axis_tvalid is unknown");
       end
 
-      // A core reset cuts the output packet being sent
+      // A core reset cuts the output packet being sent and restarts the block timing
       if (core_low_core_edges == 2) begin
         while (out_index < out_count && out_mem[out_index + 1][OUT_CUT]) begin
           out_index++;
         end
-      end
-      if (core_low_core_edges >= 2 && m_axis_tvalid) begin
-        fail("m_axis_tvalid is high during a core reset");
+        packet_start = 1;
+        block_end_seen = 0;
       end
 
-      if (held_valid && core_low_core_edges == 0) begin
+      // Judge the value that the previous edge registered, which is the one read at this edge
+      if (core_low_last_edge > 0 && m_axis_tvalid) begin
+        fail("m_axis_tvalid is high after a core_clk edge at which core_rst_n was low");
+      end
+
+      // A word held when core_rst_n falls stays until the first edge, which may take it
+      if (held_valid && core_low_core_edges <= 1) begin
         if (!m_axis_tvalid) begin
           fail("m_axis_tvalid fell before the word was accepted");
         end else if (m_axis_tdata !== held_data || m_axis_tlast !== held_last) begin

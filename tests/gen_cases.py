@@ -29,7 +29,8 @@ OUT_CUT = 4
 # to wait for in bits 31:0. RESET gives the core and FFT resets in bits 0 and
 # 1, the length in fft_clk cycles in 15:8, and in bit 16 whether it waits for
 # the next accepted word, then for the core_clk cycles in 31:24 and the
-# picoseconds in 47:32. READY gives the m_axis_tready mode (0 high, 1 random
+# picoseconds in 47:32; bit 17 says that every word sent before it has left
+# the FIFO. READY gives the m_axis_tready mode (0 high, 1 random
 # stalls, 2 held low), the stall chance out of 256, the longest stall and a
 # seed in 7:0, 15:8, 23:16 and 63:32; it waits for an armed reset to end.
 # LABEL gives the first output index of a case in 119:96 and its name in 95:0.
@@ -49,7 +50,9 @@ LOAD_END = 2
 IDLE_BEGIN = 3
 IDLE_END = 4
 
-RESET_CYCLES = 16
+# 16 fft_clk cycles (32.6 ns) fall short of 35 core_clk cycles (32.9 ns) at
+# the rated clocks, so every reset lasts 17
+RESET_CYCLES = 17
 
 # A word accepted up to this many words after the armed word may be lost in
 # the FIFO when a core reset empties it
@@ -127,6 +130,9 @@ class Case:
         self.lines = []
         self.expected = []
         self.taken = 0
+        self.offered = 0
+        self.read = 0
+        self.proofs = []
 
     def _line(self, idle, flags, tdata):
         check(0 <= idle <= 255, "idle count outside 0 to 255")
@@ -148,11 +154,14 @@ class Case:
             if abandon_from is not None and index >= abandon_from:
                 flags |= IN_ABANDON
             self._line(gap, flags, tdata)
+        self.offered += len(packet)
 
     def collect(self):
         words = self.model.outputs_with_care()
         for tdata, tlast, care in words[self.taken:]:
             self.expected.append([tdata, tlast, care, False])
+        if len(words) > self.taken:
+            self.proofs.append((len(self.expected), self.offered))
         self.taken = len(words)
 
     def push(self, packet):
@@ -172,7 +181,14 @@ class Case:
         return self.model.blocks[-1]
 
     def wait_outputs(self, count=None):
-        self.event(EVENT_WAIT, len(self.expected) if count is None else count)
+        count = len(self.expected) if count is None else count
+        self.event(EVENT_WAIT, count)
+
+        # A block's last output word follows the last of its input words out of the FIFO
+        for outputs, offered in self.proofs:
+            if outputs <= count:
+                self.read = max(self.read, offered)
+        self.proofs = [proof for proof in self.proofs if count < proof[0] <= len(self.expected)]
 
     def ready(self, mode, probability=0, longest=1, seed=1):
         self.event(EVENT_READY, mode | probability << 8 | longest << 16 | seed << 32)
@@ -185,8 +201,14 @@ class Case:
 
     def _reset_event(self, core, fft, armed=False, delay=0, offset_ps=0):
         check(0 <= offset_ps < 1 << 16, "reset offset outside 16 bits")
+        empty = self.read == self.offered
         self.event(EVENT_RESET, int(core) | int(fft) << 1 | RESET_CYCLES << 8
-                   | int(armed) << 16 | delay << 24 | offset_ps << 32)
+                   | int(armed) << 16 | int(empty) << 17 | delay << 24 | offset_ps << 32)
+
+        # A core reset empties the FIFO
+        if core:
+            self.read = self.offered
+            self.proofs = []
 
     def reset_now(self, core, fft):
         """Reset between packets; a core reset waits for every expected word first."""
@@ -795,12 +817,12 @@ def fft_resets():
     check(result.flags["length_error"] == 1, "dr07_block: flags")
 
     # Between packets at the minimum length, next word in the first cycle after.
-    # The block ahead must have left the FIFO, or the reset cuts it: it meets an
-    # empty pipeline and the FIFO drains in the idle time.
+    # The block ahead has come out, so the FIFO is empty and s_axis_tready
+    # must rise in time.
     case.label("fft_idle")
     case.wait_outputs()
     case.send_block(block(wide, 34, 0, 41, 16))
-    case.idle(40)
+    case.wait_outputs()
     case.reset_now(core=False, fft=True)
     result = case.send_block(block(view, 34, 1, 60, 4))
     check(not any(result.flags.values()), "fft_idle: flags")
