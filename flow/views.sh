@@ -108,6 +108,109 @@ TCL
   fi
 }
 
+# PAIRED MODELS
+# Each corner's latest and earliest models are read into OpenSTA as the
+# maximum and the minimum library of an instance of the block, and every
+# output is timed at its SDC load. The check compares these arrivals with
+# the models' own tables, because OpenSTA leaves a minimum library whose
+# arcs differ from the maximum one's unused, with only a warning, and then
+# times the minimum with the latest model. The clocks are propagated: with
+# ideal clocks OpenSTA takes the block's clock tree latency off each clock
+# to output.
+paired_timing() {
+  local folder=$1
+  local scratch=$2
+  local corner
+  local script
+
+  for corner in $corners; do
+    script=$scratch/paired_$corner.tcl
+    cat > "$script" <<TCL
+read_lef {$platform/lef/asap7_tech_1x_201209.lef}
+read_lef {$folder/$design.lef}
+read_liberty -max {$folder/${design}_${lib_mode}_$corner.lib}
+read_liberty -min {$folder/${design}_${lib_mode}_${corner}_early.lib}
+
+set ports {}
+set declarations {}
+set channel [open {$folder/$design.v}]
+while {[gets \$channel line] >= 0} {
+  if {[regexp {^\\s*(input|output|inout)\\s+(\\[\\d+:\\d+\\]\\s*)?(\\S+?)\\s*;} \$line -> direction width port]} {
+    lappend ports \$port
+    lappend declarations "  \$direction \$width\$port;"
+  } elseif {\$ports ne {} && [string trim \$line] ne ""} {
+    break
+  }
+}
+close \$channel
+set wrapper {$scratch/paired_$corner.v}
+set channel [open \$wrapper w]
+puts \$channel "module paired_top ([join \$ports {, }]);"
+puts \$channel [join \$declarations \\n]
+puts \$channel "  $design block ([join [lmap port \$ports {string cat . \$port ( \$port )}] {, }]);"
+puts \$channel endmodule
+close \$channel
+read_verilog \$wrapper
+link_design paired_top
+
+set clocks {}
+set loads {}
+set channel [open {$folder/${design}_${lib_mode}_${corner}_ports.csv}]
+foreach line [lrange [split [read \$channel] \\n] 1 end] {
+  lassign [split \$line ,] port direction clock kind edge value load
+  if {\$kind eq "latency_min"} {
+    dict set clocks \$port 1
+  } elseif {\$direction eq "output"} {
+    dict set loads \$port \$load
+  }
+}
+close \$channel
+foreach port [get_ports *] {
+  dict set port_named [get_full_name \$port] \$port
+}
+foreach clock [dict keys \$clocks] {
+  create_clock -name \$clock -period 1000 [dict get \$port_named \$clock]
+}
+set_propagated_clock [all_clocks]
+foreach clock [dict keys \$clocks] {
+  set_output_delay 0 -clock \$clock -add_delay [all_outputs]
+}
+dict for {port load} \$loads {
+  set_load \$load [dict get \$port_named \$port]
+}
+
+set out [open {$scratch/paired_$corner.partial} w]
+dict for {port load} \$loads {
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      set arrivals {}
+      set ends [find_timing_paths -path_delay \$side -\${edge}_to [dict get \$port_named \$port] \\
+        -group_path_count 20 -endpoint_path_count 20]
+      foreach end \$ends {
+        set clock [get_property \$end startpoint_clock]
+        if {\$clock in {"" NULL}} {
+          continue
+        }
+        set clock [get_name \$clock]
+        set value [expr {[\$end data_arrival_time] * 1e12}]
+        if {![dict exists \$arrivals \$clock]
+            || (\$side eq "min" ? \$value < [dict get \$arrivals \$clock] : \$value > [dict get \$arrivals \$clock])} {
+          dict set arrivals \$clock \$value
+        }
+      }
+      dict for {clock value} \$arrivals {
+        puts \$out "\$port,\$clock,clock_to_output_\$side,\$edge,[format %.3f \$value]"
+      }
+    }
+  }
+}
+close \$out
+file rename -force {$scratch/paired_$corner.partial} {$scratch/paired_$corner.csv}
+TCL
+    timeout 600 openroad -no_init -no_splash -exit -threads 1 "$script" > "$scratch/paired_$corner.log" 2>&1
+  done
+}
+
 # CHECKS
 # Every check prints PASS or FAIL. A view that is missing, empty, cut short
 # or unreadable fails, and so does a check that cannot run.
@@ -123,7 +226,8 @@ check_views() {
     return 1
   fi
   layout_facts "$folder/$design.odb" "$scratch/layout.txt" || failed=1
-  "$python" - "$folder" "$scratch/layout.txt" "$lib_mode" "$corners" $modes <<'PYTHON' || failed=1
+  paired_timing "$folder" "$scratch"
+  "$python" - "$folder" "$scratch" "$lib_mode" "$corners" $modes <<'PYTHON' || failed=1
 import bisect
 import hashlib
 import os
@@ -132,7 +236,8 @@ import statistics
 import struct
 import sys
 
-folder, facts_path, lib_mode, corners, modes = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4].split(), sys.argv[5:]
+folder, scratch, lib_mode, corners, modes = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4].split(), sys.argv[5:]
+facts_path = os.path.join(scratch, "layout.txt")
 design = "cimbalom_mud"
 counts = {"PASS": 0, "FAIL": 0}
 
@@ -141,14 +246,19 @@ counts = {"PASS": 0, "FAIL": 0}
 # Setup, hold and clock latency come from the same paths as the model and
 # agree to rounding. A clock to output is read from the model's load table
 # at the port's SDC load, while the layout drives the extracted port net,
-# and the two differ by up to about 3% of the delay.
+# and the two differ by up to about 3% of the delay. The earliest model is
+# read as a timer reads it, at the SDC load plus the output pin's own
+# capacitance, where views.tcl moved it to the layout's earliest arrival.
+# OpenSTA times both models as their tables give, to rounding.
 TOLERANCE = {
     "clock_to_output_max": (20.0, 0.04),
+    "clock_to_output_min": (1.0, 0.0),
     "setup": (1.0, 0.0),
     "hold": (1.0, 0.0),
     "latency_min": (1.0, 0.0),
     "latency_max": (1.0, 0.0),
 }
+TIMED_TOLERANCE = 0.1
 
 
 def crashed(kind, value, trace):
@@ -566,12 +676,17 @@ def read_measurements(corner):
     for line in lines[1:-1]:
         port, direction, clock, kind, edge, value, load = line.split(",")
         measured[(port, clock, kind, edge)] = (float(value), float(load) if load else 0.0)
+    foreign = {kind for _, _, kind, _ in measured} - set(TOLERANCE)
+    if foreign:
+        report("FAIL", name, f"timings of kind {sorted(foreign)[0]} are carried by no model")
+        return None
     report("PASS", name, f"{len(measured)} port timings of the layout at {corner.upper()}")
     return measured
 
 
-def check_lib(corner):
-    name = f"{design}_{lib_mode}_{corner}.lib"
+def check_lib(corner, measured, latest):
+    library = f"{design}_{lib_mode}_{corner}" + ("" if latest else "_early")
+    name = f"{library}.lib"
     path = present(name)
     if path is None:
         return None
@@ -579,6 +694,9 @@ def check_lib(corner):
         text = handle.read()
     if text.count("{") != text.count("}") or last_line(path) != "}":
         report("FAIL", name, "unbalanced braces, the file is cut short")
+        return None
+    if not text.startswith(f"library ({library}) {{"):
+        report("FAIL", name, f"the library is not named {library}")
         return None
     if not re.search(rf'cell\s*\(\s*"?{design}"?\s*\)', text):
         report("FAIL", name, f"no cell {design}")
@@ -601,12 +719,12 @@ def check_lib(corner):
         if "clock : true" not in pins[clock]:
             report("FAIL", name, f"{clock} is not a clock pin")
             return None
-    measured = read_measurements(corner)
     if measured is None:
         report("FAIL", name, "no measurement of the layout to hold the model against")
         return None
 
-    kinds = {"rising_edge": "clock_to_output_max", "setup_rising": "setup", "hold_rising": "hold",
+    delay = "clock_to_output_max" if latest else "clock_to_output_min"
+    kinds = {"rising_edge": delay, "setup_rising": "setup", "hold_rising": "hold",
              "min_clock_tree_path": "latency_min", "max_clock_tree_path": "latency_max"}
     groups = {"cell_rise": "rise", "cell_fall": "fall", "rise_constraint": "rise", "fall_constraint": "fall"}
     compared = 0
@@ -614,8 +732,11 @@ def check_lib(corner):
     unmeasured = []
     worst = (0.0, "")
     delays = []
+    tables = {}
     modelled = set()
     for pin, body in pins.items():
+        capacitance = re.search(r"^\s*capacitance : ([-\d.e]+);", body, re.M)
+        own = float(capacitance.group(1)) if capacitance else 0.0
         for arc in re.findall(r"timing\(\) \{(.*?)\n      \}", body, re.S):
             timing_type = re.search(r"timing_type : (\w+);", arc)
             if timing_type is None:
@@ -636,9 +757,13 @@ def check_lib(corner):
                     unmeasured.append(key)
                     continue
                 value, load = measured[key]
-                model = lookup(parse_table(table, None), load)
-                if group == "cell_rise" and kind == "clock_to_output_max":
-                    delays.append(model)
+                table = parse_table(table, None)
+                timed = lookup(table, load + own)
+                model = timed if kind == "clock_to_output_min" else lookup(table, load)
+                if kind == delay:
+                    tables[key] = timed
+                    if group == "cell_rise":
+                        delays.append(model)
                 absolute, fraction = TOLERANCE[kind]
                 difference = model - value
                 compared += 1
@@ -646,7 +771,8 @@ def check_lib(corner):
                     misses.append((abs(difference), key, model, value))
                 if abs(difference) > abs(worst[0]):
                     worst = (difference, "/".join(key[:1] + key[2:]))
-    missing = [key for key in measured if key not in modelled and key[2] != "clock_to_output_min"]
+    carried = set(kinds.values())
+    missing = [key for key in measured if key not in modelled and key[2] in carried]
     if unmeasured:
         report("FAIL", name, f"{len(unmeasured)} arcs have no measurement in the layout, first {unmeasured[0]}")
     if missing:
@@ -656,25 +782,78 @@ def check_lib(corner):
         _, key, model, value = misses[0]
         report("FAIL", name, f"{len(misses)} arcs beyond tolerance of the layout, worst {'/'.join(key)}: "
                f"model {model:.1f} ps, layout {value:.1f} ps")
+    result = {"median": None, "tables": tables}
     if unmeasured or missing or misses or not compared:
-        return None
-    # The model has one clock to output per edge, the latest, so a hold check
-    # at the top does not see how much earlier the layout's fastest path is.
-    early = max((measured[(pin, clock, "clock_to_output_max", edge)][0] - value
-                 for (pin, clock, kind, edge), (value, _) in measured.items()
-                 if kind == "clock_to_output_min" and (pin, clock, "clock_to_output_max", edge) in measured),
-                default=0.0)
-    report("PASS", name, f"{len(pins)} pins, {len(types)} arcs, {compared} values within tolerance of the layout "
-           f"(largest difference {worst[0]:+.1f} ps on {worst[1]}), median clock to output "
-           f"{statistics.median(delays):.1f} ps, earliest clock to output up to {early:.1f} ps below the latest")
-    return statistics.median(delays)
+        return result
+    message = (f"{len(pins)} pins, {len(types)} arcs, {compared} values within tolerance of the layout "
+               f"(largest difference {worst[0]:+.1f} ps on {worst[1]}), median clock to output "
+               f"{statistics.median(delays):.1f} ps")
+    if not latest:
+        early = max((measured[(pin, clock, "clock_to_output_max", edge)][0] - value
+                     for (pin, clock, kind, edge), (value, _) in measured.items()
+                     if kind == delay and (pin, clock, "clock_to_output_max", edge) in measured), default=0.0)
+        message += f", up to {early:.1f} ps below the latest in the layout"
+    report("PASS", name, message)
+    result["median"] = statistics.median(delays)
+    return result
 
 
-medians = {corner: check_lib(corner) for corner in corners}
-for faster, slower in zip(corners[::-1], corners[::-1][1:]):
-    if medians.get(faster) is not None and medians.get(slower) is not None and not medians[faster] < medians[slower]:
-        report("FAIL", f"{design}_{lib_mode}_{faster}.lib", f"clock to output {medians[faster]:.1f} ps is not below "
-               f"{slower.upper()} {medians[slower]:.1f} ps")
+# Both models of a corner as OpenSTA times them, the latest as the maximum
+# library and the earliest as the minimum one, against the models' tables.
+def check_pair(corner, latest, earliest):
+    name = f"{design}_{lib_mode}_{corner}_early.lib"
+    if latest is None or earliest is None:
+        report("FAIL", name, "not timed with the latest model, a model of the corner does not read above")
+        return
+    log = os.path.join(scratch, f"paired_{corner}.log")
+    path = os.path.join(scratch, f"paired_{corner}.csv")
+    lines = open(log, errors="replace").read().splitlines() if os.path.isfile(log) else []
+    warnings = [line for line in lines if re.match(r"\[WARNING STA|\[ERROR|Warning|Error", line)]
+    if warnings or not os.path.isfile(path):
+        report("FAIL", name, "OpenSTA does not time it as the minimum library beside the latest model: "
+               + (warnings[0] if warnings else lines[-1] if lines else "no log"))
+        return
+    timed = {}
+    with open(path) as handle:
+        for line in handle:
+            port, clock, kind, edge, value = line.strip().split(",")
+            timed[(port, clock, kind, edge)] = float(value)
+    expected = {**latest["tables"], **earliest["tables"]}
+    untimed = [key for key in expected if key not in timed]
+    if untimed or not expected:
+        report("FAIL", name, f"{len(untimed)} clocks to output are not timed in OpenSTA, first "
+               f"{untimed[0] if untimed else None}")
+        return
+    differences = sorted((abs(timed[key] - value), key) for key, value in expected.items())
+    if differences[-1][0] > TIMED_TOLERANCE:
+        difference, key = differences[-1]
+        report("FAIL", name, f"{sum(1 for value, _ in differences if value > TIMED_TOLERANCE)} clocks to output "
+               f"timed in OpenSTA differ from the models' tables, worst {'/'.join(key)}: OpenSTA {timed[key]:.1f} ps, "
+               f"table {expected[key]:.1f} ps")
+        return
+    early = max((timed[(pin, clock, "clock_to_output_max", edge)] - value
+                 for (pin, clock, kind, edge), value in timed.items()
+                 if kind == "clock_to_output_min" and (pin, clock, "clock_to_output_max", edge) in timed), default=0.0)
+    report("PASS", name, f"OpenSTA times it as the minimum library beside the latest model: {len(earliest['tables'])} "
+           f"earliest and {len(latest['tables'])} latest clocks to output as the tables give them (within "
+           f"{differences[-1][0]:.2f} ps), the earliest up to {early:.1f} ps below the latest")
+
+
+medians = {}
+for corner in corners:
+    measured = read_measurements(corner)
+    latest = check_lib(corner, measured, True)
+    earliest = check_lib(corner, measured, False)
+    check_pair(corner, latest, earliest)
+    for model, suffix in ((latest, ""), (earliest, "_early")):
+        if model is not None and model["median"] is not None:
+            medians[(corner, suffix)] = model["median"]
+for suffix in ("", "_early"):
+    for faster, slower in zip(corners[::-1], corners[::-1][1:]):
+        fast, slow = medians.get((faster, suffix)), medians.get((slower, suffix))
+        if fast is not None and slow is not None and not fast < slow:
+            report("FAIL", f"{design}_{lib_mode}_{faster}{suffix}.lib", f"clock to output {fast:.1f} ps is not below "
+                   f"{slower.upper()} {slow:.1f} ps")
 
 
 # PARASITICS
@@ -841,8 +1020,10 @@ read_back() {
     echo "read_lef $platform/lef/asap7_tech_1x_201209.lef"
     echo "read_lef $lef"
     for corner in $corners; do
-      echo "read_liberty $folder/${design}_${lib_mode}_$corner.lib"
-      echo "if {[get_lib_cells -quiet ${design}_${lib_mode}_$corner/$design] eq {}} { error \"no cell $design in the $corner model\" }"
+      for library in ${design}_${lib_mode}_$corner ${design}_${lib_mode}_${corner}_early; do
+        echo "read_liberty $folder/$library.lib"
+        echo "if {[get_lib_cells -quiet $library/$design] eq {}} { error \"no cell $design in $library\" }"
+      done
     done
     echo "if {[[ord::get_db] findMaster $design] eq {NULL}} { error \"no macro $design in the abstract\" }"
     echo "puts \"read-back: abstract and every model read\""
@@ -853,7 +1034,7 @@ read_back() {
     tail -5 "$script.log"
     failed=1
   else
-    echo "PASS read-back: $design.lef and the $corners models read into OpenROAD"
+    echo "PASS read-back: $design.lef and the latest and earliest $corners models read into OpenROAD"
   fi
   rm -rf "$scratch"
   return $failed
@@ -971,6 +1152,9 @@ done
 
 session lef VIEW_KIND=lef
 session netlist VIEW_KIND=netlist
+
+# Each model session writes the latest model, the port timings of the
+# layout and the earliest model of its corner.
 for corner in $corners; do
   flow_corner=$(case $corner in ss) echo slow ;; tt) echo typical ;; ff) echo fast ;; esac)
   session "lib_$corner" VIEW_KIND=lib VIEW_CORNER="$flow_corner" VIEW_MODE="$lib_mode"
@@ -1011,6 +1195,7 @@ if ((failures == 0)); then
     echo "written $(date -u '+%Y-%m-%d %H:%M UTC')"
     echo "${parasitics:-parasitics unknown}, one extraction for $corners because the platform has one rule set"
     echo "models $lib_mode at $corners, one session per corner, without derates or port driving cells"
+    echo "earliest models ${design}_${lib_mode}_CORNER_early.lib, minimum library of each corner (read_liberty -min)"
     echo "constraints $modes"
     echo
     echo "session seconds peak_mb"

@@ -284,6 +284,23 @@ proc clock_port {clock} {
   return [get_full_name [lindex [get_property $clock sources] 0]]
 }
 
+proc output_arrivals {port side edge} {
+  set arrivals {}
+  foreach end [find_timing_paths -path_delay $side -${edge}_to $port -group_path_count 20 -endpoint_path_count 20] {
+    set clock [get_property $end startpoint_clock]
+    if {$clock in {"" NULL}} {
+      continue
+    }
+    set clock [clock_port $clock]
+    set value [$end data_arrival_time]
+    if {![dict exists $arrivals $clock]
+        || ($side eq "min" ? $value < [dict get $arrivals $clock] : $value > [dict get $arrivals $clock])} {
+      dict set arrivals $clock $value
+    }
+  }
+  return $arrivals
+}
+
 proc port_rows {port} {
   set name [get_full_name $port]
   set direction [get_property $port direction]
@@ -294,20 +311,20 @@ proc port_rows {port} {
   }
   foreach side {max min} {
     foreach edge {rise fall} {
-      set worst {}
       if {$direction eq "output"} {
-        set ends [find_timing_paths -path_delay $side -${edge}_to $port -group_path_count 20 -endpoint_path_count 20]
-      } elseif {$direction eq "input"} {
+        dict for {clock value} [output_arrivals $port $side $edge] {
+          lappend rows "$name,$direction,$clock,clock_to_output_$side,$edge,[picoseconds $value],$load"
+        }
+        continue
+      }
+      set worst {}
+      if {$direction eq "input"} {
         set ends [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 20 -endpoint_path_count 1]
       } else {
         set ends {}
       }
       foreach end $ends {
-        if {$direction eq "output"} {
-          set clock [get_property $end startpoint_clock]
-          set kind clock_to_output_$side
-          set value [$end data_arrival_time]
-        } elseif {[$end is_check] || [$end is_path_delay]} {
+        if {[$end is_check] || [$end is_path_delay]} {
           set clock [get_property $end endpoint_clock]
           set start [lindex [get_property $end points] 0]
           set delay [expr {[$end data_arrival_time] - [get_property $start arrival] * 1e-12}]
@@ -325,8 +342,7 @@ proc port_rows {port} {
           continue
         }
         set key [list [clock_port $clock] $kind]
-        set lower [expr {$kind eq "clock_to_output_min"}]
-        if {![dict exists $worst $key] || ($lower ? $value < [dict get $worst $key] : $value > [dict get $worst $key])} {
+        if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
           dict set worst $key $value
         }
       }
@@ -393,6 +409,97 @@ if {$kind eq "lib"} {
   puts $channel "# [llength $rows] rows"
   close $channel
   puts "views: [llength $rows] port timings measured into $table"
+}
+
+# EARLIEST MODEL
+# The earliest model is the latest one with each clock-to-output table moved
+# to the earliest arrival at the port's SDC load; both paths leave through
+# the same port driver. It is not swept over the loads, because set_load
+# keeps the port net's reduced parasitics and the arrival does not change.
+# A timer adds an output pin's own capacitance to the load it reads the
+# table at, so the table is moved at the SDC load plus that capacitance.
+# Read plainly after the latest model, it replaces that model in OpenSTA.
+if {$kind eq "lib"} {
+  set channel [open $model]
+  set lines [split [read $channel] \n]
+  close $channel
+
+  set tables {}
+  set pin_capacitance {}
+  set group ""
+  set number -1
+  foreach line $lines {
+    incr number
+    if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
+      dict set pin_capacitance $pin 0.0
+    } elseif {[regexp {^\s*capacitance : ([-0-9.e]+);} $line -> capacitance]} {
+      dict set pin_capacitance $pin $capacitance
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin : "(.+)";} $line -> related]} {
+      continue
+    } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      continue
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\(} $line -> group]} {
+      set index {}
+      if {$type in {min_clock_tree_path max_clock_tree_path}} {
+        set group ""
+      } elseif {$type ne "rising_edge"} {
+        puts "FAIL lib: $pin has a $type arc, the earliest model takes rising_edge arcs only"
+        exit 1
+      }
+    } elseif {$group ne "" && [regexp {^\s*index_1\("(.*)"\)} $line -> index]} {
+      set index [split [string map {" " ""} $index] ,]
+    } elseif {$group ne "" && [regexp {^\s*values\("(.*)"\)} $line -> values]} {
+      set values [split [string map {" " ""} $values] ,]
+      if {[llength $index] < 2 || [llength $values] != [llength $index]} {
+        puts "FAIL lib: the $group table of $pin is not a load table"
+        exit 1
+      }
+      lappend tables [list $number $pin $related $group $index $values]
+      set group ""
+    }
+  }
+
+  foreach port [get_ports *] {
+    dict set port_named [get_full_name $port] $port
+  }
+  set earliest {}
+  foreach table $tables {
+    lassign $table number pin related group index values
+    set port [dict get $port_named $pin]
+    set edge [expr {$group eq "cell_rise" ? "rise" : "fall"}]
+    if {![dict exists $earliest $pin $edge]} {
+      dict set earliest $pin $edge [output_arrivals $port min $edge]
+    }
+    if {![dict exists $earliest $pin $edge $related]} {
+      puts "FAIL lib: no earliest $edge path from $related to $pin"
+      exit 1
+    }
+    set load [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]] + [dict get $pin_capacitance $pin]}]
+    set position 1
+    while {$position < [llength $index] - 1 && [lindex $index $position] < $load} {
+      incr position
+    }
+    lassign [lrange $index $position-1 $position] low high
+    lassign [lrange $values $position-1 $position] below above
+    set latest [expr {$below + ($above - $below) * ($load - $low) / ($high - $low)}]
+    set shift [expr {[dict get $earliest $pin $edge $related] * 1e12 - $latest}]
+    set moved [lmap value $values {format %.5f [expr {$value + $shift}]}]
+    lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"[join $moved ,]\")"]
+  }
+
+  if {![regsub "^library \\($name\\)" [lindex $lines 0] "library (${name}_early)" first]} {
+    puts "FAIL lib: $model does not open with library ($name)"
+    exit 1
+  }
+  lset lines 0 $first
+  set early $dir/${name}_early.lib
+  set channel [open $early w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+  puts "views: [llength $tables] clock-to-output tables moved to the earliest arrivals into $early"
 }
 
 puts "views: $kind done"

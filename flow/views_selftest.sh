@@ -11,7 +11,8 @@ driver=$root/flow/views.sh
 files=("$design.v" "${design}_pg.v" "$design.lef" "$design.gds" "$design.odb"
   "${design}_func.sdc" "${design}_shift.sdc" manifest.txt)
 for corner in ss tt ff; do
-  files+=("${design}_func_$corner.lib" "${design}_func_${corner}_ports.csv" "${design}_$corner.spef")
+  files+=("${design}_func_$corner.lib" "${design}_func_${corner}_early.lib" "${design}_func_${corner}_ports.csv"
+    "${design}_$corner.spef")
 done
 
 passed=0
@@ -159,6 +160,43 @@ check "ss_setup_2_ps_off" "${design}_func_ss.lib: 1 arcs beyond tolerance"
 fresh
 sed 's/cimbalom_mud_func_ss/cimbalom_mud_func_ff/' "$intact/${design}_func_ss.lib" | replace "${design}_func_ff.lib"
 check "ff_model_with_ss_delays" "${design}_func_ff.lib: [0-9]+ arcs beyond tolerance"
+
+# Earliest models against the layout
+fresh
+sed 's/^library (cimbalom_mud_func_ff)/library (cimbalom_mud_func_ff_early)/' "$intact/${design}_func_ff.lib" \
+  | replace "${design}_func_ff_early.lib"
+check "ff_earliest_model_with_the_latest_delays" "${design}_func_ff_early.lib: [0-9]+ arcs beyond tolerance"
+
+fresh
+python3 - "$intact/${design}_func_tt_early.lib" > "$scratch/late.lib" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+table = re.search(r'cell_rise\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)', text)
+shifted = ",".join(f"{float(value) + 2.0:.5f}" for value in table.group(1).split(","))
+sys.stdout.write(text[:table.start(1)] + shifted + text[table.end(1):])
+PYTHON
+replace "${design}_func_tt_early.lib" < "$scratch/late.lib"
+check "tt_earliest_clock_to_output_2_ps_late" "${design}_func_tt_early.lib: 1 arcs beyond tolerance"
+
+fresh
+python3 - "$intact/${design}_func_ss_early.lib" > "$scratch/unpaired.lib" <<'PYTHON'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+arc = re.search(r'\n      timing\(\) \{\n(?:(?!      \}\n).)*?timing_type : rising_edge;.*?\n      \}', text, re.S)
+sys.stdout.write(text[:arc.start()] + text[arc.end():])
+PYTHON
+replace "${design}_func_ss_early.lib" < "$scratch/unpaired.lib"
+check "ss_earliest_model_without_one_output_arc" "${design}_func_ss_early.lib: 2 timings of the layout have no arc"
+
+# Earliest model beside the latest in OpenSTA
+fresh
+sed '0,/timing_type : rising_edge;/s//when : "scan_en";\n        timing_type : rising_edge;/' \
+  "$intact/${design}_func_ss_early.lib" | replace "${design}_func_ss_early.lib"
+check "ss_earliest_arc_under_a_condition" "${design}_func_ss_early.lib: OpenSTA does not time it as the minimum library"
 
 fresh
 grep -v ",latency_max," "$intact/${design}_func_ff_ports.csv" | grep -v "^# " > "$scratch/rows.csv"
