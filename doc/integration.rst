@@ -526,6 +526,12 @@ holds every view against that database.
      - one model each at SS, TT and FF, each written in a session with only
        its own corner loaded, without derates and without the SDC's driving
        cells, with the outline's area as the cell area
+   * - earliest Liberty, ``func``
+     - ``cimbalom_mud_func_<corner>_early.lib`` at each corner: the same
+       model with every clock-to-output table moved to the earliest arrival
+       at the port's SDC load. It is read as the corner's minimum library
+       (``read_liberty -min`` in OpenSTA, ``set_min_library`` elsewhere).
+       Read plainly after the latest model, it replaces that model
    * - port timing, ``func``
      - for each corner, the clock to output at every output, setup and hold
        at every input and the earliest and latest clock arrival at the
@@ -577,8 +583,10 @@ OpenROAD. Every model arc is compared with the port timing of its corner:
 
    * - arc
      - tolerance
-   * - clock to output
+   * - clock to output, latest model
      - 20 ps or 4% of the layout's value, whichever is larger
+   * - clock to output, earliest model
+     - 1 ps
    * - setup and hold at the inputs
      - 1 ps
    * - earliest and latest clock arrival
@@ -589,10 +597,18 @@ clock to output from its load table at the port's SDC load, while the
 layout drives its extracted port net, and the two differ by up to about 3%
 of the delay.
 
-The models carry one clock to output per port and edge, the latest. A hold
-check at the top level with these models is therefore optimistic by as much
-as the earliest path to an output runs ahead of the latest (see Known
-limitations).
+A timing view with the latest model as the maximum library and the
+earliest as the minimum gives both ends of every clock to output, and the
+check times every output that way in OpenSTA; a warning, or an arrival that
+differs from the tables by more than 0.1 ps, fails it. The earliest tables
+take the latest tables' load slope, so away from the SDC load they are
+only as exact as that slope (within about 1.2 ps between 1.4 and 11.5 fF at
+FF on a placed database; earlier than the layout at larger loads). A
+layout timing with no arc in either model fails the check.
+
+Release 1.0's views have no earliest model. A hold check at the top level
+with them is optimistic by as much as the earliest path to an output runs
+ahead of the latest (see Known limitations).
 
 The ``route-13`` views pass the check, with 575 arcs in each model and a
 median clock to output of 554.0 ps at SS, 417.9 ps at TT and 343.4 ps at FF;
@@ -705,9 +721,11 @@ Known limitations
      - a residual mean delay of 0.5 us leaks about -26.5 dB of a serving
        port into its frequency-cover partner
      - *Cimbalom-MUD interface*, FFT-side requirements
-   * - The Liberty models carry only the latest clock to output, so a hold
-       check at the top level with them is optimistic by the amount the
-       earliest path runs ahead.
+   * - Release 1.0's Liberty models carry only the latest clock to output,
+       so a hold check at the top level with them is optimistic by the
+       amount the earliest path runs ahead. The head's views add an
+       earliest model for each corner, which no routed layout has been
+       checked with yet.
      - earliest clock to output up to 30.3 ps below the latest at SS,
        21.4 ps at TT and 16.1 ps at FF
      - hand-off check of ``route-13``
@@ -1046,9 +1064,10 @@ Open points
   extracted route of ``route-10`` (-30.0 against -43.5 ps): the tree's
   balance cells on the detector's launching branches cost its deep paths
   about 39 ps, which the ECO recovered by swaps; the balance step does not
-  look at data paths. ``make report-timing`` on a routed database uses the
-  global-route estimate too and so reads far worse than extraction
-  (``route-13``: -33.6 ps against +6.1 ps);
+  look at data paths. ``make report-timing`` read a routed database with
+  the global-route estimate and so far worse than extraction (``route-13``:
+  -33.6 ps against +6.1 ps); it now extracts a database that has detailed
+  wires, which has not yet been run;
 * the four mutation survivors stay survivors for ``signoff``, which draws
   its own set; each is proved unobservable by ``make mutant-proofs``, run
   outside CI. The leak-step proof rests on Yices, which can pass a false

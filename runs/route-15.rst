@@ -1,0 +1,74 @@
+route-15: the repaired ingress resets, laid out with release 1.0's flow
+=======================================================================
+
+``route-15`` is the layout of the RTL of ``4ad31bd``, whose ingress FIFO
+keeps every word taken across an FFT reset and whose reset pins both mask
+``s_axis_tready`` at once (specification, RTL freeze). Its flow is release
+1.0's, with the core clock tree of ``7089111`` (``CLOCK_DISTRIBUTION=0``),
+and one change to the global route stage that this run needed
+(``d90ce22``, below). It was built stage by stage with ``make grt`` and
+then ``make signoff`` (``RUN_NAME=route-15``) in the working checkout at
+eight threads, on an empty ``build/`` folder.
+
+Why a new run
+-------------
+
+The two RTL faults change the FIFO's registers and add a reset
+synchronizer on ``clk_fft``, so release 1.0's routed database cannot take
+them as a metal change. The FIFO is 0.3% of the cells and its changes are
+local, so the run is expected to land close to ``route-13``; every target
+that ``route-13`` met must be met again.
+
+Bench runs ``reset_fft_backlog``, ``reset_fft_coef`` and
+``reset_core_phase`` fail on the RTL of ``fca06e5`` and pass on
+``4ad31bd``, with every earlier run, coverage (99.32% of lines, 98.87% of
+branches) and mutants (93.3% and 90%) unchanged.
+
+Stages
+------
+
+From the flow's logs (wall clock, eight threads)::
+
+    synthesis 5.3 min, floorplan 3.2 min, placement 44.6 min with repair, place checks 4 min
+    clock tree 19.2 min, clock balance on a global route of the tree about 6 min
+    global route first try stopped at 8.7 min (DPL-0036); second try 44.5 min, peak 5.9 GB
+
+Synthesis gives 159,476 cells of which the logic cells are counted by the
+sign-off ``size`` check; the cell area is 42,678 um^2 before placement.
+Placement ends with +0.3 ps of setup with placement parasitics (the place
+checks: ``check_floorplan`` 11 of 11, scan 19,615 flops in 16 chains). The
+clock tree stage reads -48.7 ps before the global route.
+
+The global route stage stopped in its first try after ``repair_design``::
+
+    [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+    [INFO DPL-0035]  u_estimate_writer/wire37965
+    [INFO DPL-0035]  u_estimate_writer/wire37977
+    [ERROR DPL-0036] Detailed placement failed.
+
+Both are long-wire repeaters that ``repair_design`` put along the writer's
+nets over a row of estimate banks, wider than the legalizer's default reach
+of 500 sites and 100 rows (27 um each way). ``route-13`` met no such
+repeater. The stage's legalizations now reach 100 um in x and 50 um in y
+(``flow/route_pre.tcl``); the legalizer searches outward from each cell, so
+only cells without a free site within the default reach move further. The
+second try legalized every cell::
+
+    [INFO DPL-0005] Max displacement: +/- 1851 sites horizontally, +/- 185 rows vertically.
+    Total Placement Failures:          0
+
+After global route: no overflow (24.46% of the routing resources used),
+1,597,378 um of global wire, setup -21.6 ps (TNS -0.21 ns) after repair
+with the global-route estimate, and 801 hold buffers.
+
+Structure and crossings
+-----------------------
+
+A copy of the sign-off configuration pointed at the placed database ran
+``structure`` and ``crossings`` before the layout was finished. Structure
+passed (6 of 6; 19,615 scan flops, six reset synchronizer stages, 21 clock
+gates). Crossings found one stale entry: the FIFO's core side no longer
+synchronizes the FFT reset, so ``u_fft_reset_sync.reset_functional``
+crosses nowhere. With that entry narrowed to the core reset state
+(``ab9bf99``) crossings passed (8 of 8). These are previews on a placed
+database; the whole ``signoff`` run judges them again on the final one.
