@@ -8,7 +8,6 @@ WORK_HOME := $(abspath $(FLOW_DIR))
 PLATFORM_COPY := $(WORK_HOME)/platform/asap7
 FLOW_VARIANT ?= base
 CLOCK_DISTRIBUTION ?= 0
-CLOCK_BALANCE_TCL := flow/$(if $(filter 1,$(CLOCK_DISTRIBUTION)),distribution/)clock_balance.tcl
 RESULTS := $(WORK_HOME)/results/asap7/cimbalom_mud/$(FLOW_VARIANT)
 LOGS := $(WORK_HOME)/logs/asap7/cimbalom_mud/$(FLOW_VARIANT)
 
@@ -66,7 +65,7 @@ place: floorplan
 cts: place
 	$(ORFS) cts
 	@if [ ! -f $(RESULTS)/4_2_clock_balance.done ] || [ $(RESULTS)/4_1_cts.odb -nt $(RESULTS)/4_2_clock_balance.done ]; then \
-		$(ORFS) run RUN_SCRIPT=$(abspath $(CLOCK_BALANCE_TCL)) RUN_LOG_NAME_STEM=4_2_clock_balance && \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/clock_balance.tcl) RUN_LOG_NAME_STEM=4_2_clock_balance && \
 		touch $(RESULTS)/4_2_clock_balance.done && \
 		$(MAKE) --no-print-directory report-timing CHECK_STAGE=4_1_cts REPORT_MODE=func; \
 	fi

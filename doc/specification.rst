@@ -434,7 +434,8 @@ skew that way). Every gate's test pin is on the test-enable net ``scan_en``,
 so all gates pass the clock in ``shift``.
 
 The tree builder makes only the ``clk_fft`` tree. ``clk_core`` is built to
-its budget by the flow's own tree stage (``flow/cts_pre.tcl``):
+its budget by the flow's own tree stage (``flow/cts_pre.tcl`` with
+``flow/core_clock.tcl``):
 
 * a BUFx16f at the ``core_clk`` pin, so that the port's driving cell sees
   one small load, and a feed of repeaters to a hub near the die centre;

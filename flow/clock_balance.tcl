@@ -9,7 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir clock_trunk.tcl]
-source [file join $flow_dir clock_tree.tcl]
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_tree.tcl]
 source $::env(PRODUCT_RULES_TCL)
 product_placement_padding
 set_propagated_clock [all_clocks]
@@ -17,11 +17,12 @@ global_route {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 
 set step $::env(CLOCK_DELAY_STEP)
+set pad_step $::env(CLOCK_PAD_STEP)
 set delay_cell $::env(SRAM_CLOCK_DELAY_CELL)
 set window [expr {0.7 * $step}]
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   global_route -start_incremental
-  set padded [tree_pad_round [tree_hub] $step $window $delay_cell]
+  set padded [tree_pad_round [tree_hub] $pad_step $window $delay_cell]
   utl::info FLW 987 "Global route padding round $round: $padded inputs changed."
   if {$padded > 0} {
     detailed_placement

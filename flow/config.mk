@@ -80,10 +80,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # is built to its budget: a buffer at the pin, a feed to a hub, a line of
 # repeaters every CLOCK_TRUNK_SPACING um to each root gate at its registers'
 # centroid, and CLOCK_LEVELS levels below each gate with leaves of at most
-# CLOCK_LEAF_SIZE registers. Delay cells of about CLOCK_DELAY_STEP ps bring
-# each branch to its latest sibling and each SRAM clock SRAM_CLOCK_LEAD ps
-# ahead of its registers, at the tree stage and again after a global route of
-# the tree (flow/clock_balance.tcl).
+# CLOCK_LEAF_SIZE registers (flow/core_clock.tcl). Delay cells of about
+# CLOCK_PAD_STEP ps bring each branch to its latest sibling, and of about
+# CLOCK_DELAY_STEP ps each SRAM clock SRAM_CLOCK_LEAD ps ahead of its
+# registers, at the tree stage and again after a global route of the tree
+# (flow/clock_balance.tcl).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
 	-obstruction_aware -buf_list {$(CTS_BUF_LIST)}
@@ -94,6 +95,7 @@ export CLOCK_TRUNK_SPACING = 70
 export CLOCK_LEAF_SIZE = 32
 export CLOCK_LEVELS = 4
 export CLOCK_DELAY_STEP = 15
+export CLOCK_PAD_STEP = 15
 export CLOCK_BALANCE_ROUNDS = 6
 export SRAM_CLOCK_LEAD = 20
 export SRAM_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_SL

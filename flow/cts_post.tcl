@@ -2,7 +2,7 @@
 # The tree is measured at SS with placement parasitics, clock wires on M5 as
 # it was built. Arrivals are in ps.
 set block [ord::get_db_block]
-source [file join [file dirname $::env(POST_CTS_TCL)] clock_trunk.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_trunk.tcl]
 source [file join [file dirname $::env(POST_CTS_TCL)] clock_tree.tcl]
 set ::clock_tree_built 1
 source $::env(CIMBALOM_SDC)
@@ -14,10 +14,11 @@ estimate_parasitics -placement
 # each SRAM ahead of its registers by the lead target. Global route measures
 # them again (flow/clock_balance.tcl).
 set step $::env(CLOCK_DELAY_STEP)
+set pad_step $::env(CLOCK_PAD_STEP)
 set delay_cell $::env(SRAM_CLOCK_DELAY_CELL)
 set window [expr {0.7 * $step}]
 for {set round 0} {$round < $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
-  set padded [tree_pad_round [tree_hub] $step $window $delay_cell]
+  set padded [tree_pad_round [tree_hub] $pad_step $window $delay_cell]
   utl::info FLW 987 "Padding round $round: $padded inputs changed."
   if {$padded == 0} {
     break

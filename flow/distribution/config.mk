@@ -9,7 +9,6 @@
 # its latest sibling (about CLOCK_PAD_STEP ps each at first, then as
 # measured) and each SRAM clock SRAM_CLOCK_LEAD ps ahead of its registers
 # (about CLOCK_DELAY_STEP ps each), with at most SRAM_CLOCK_DELAY_MAX of them.
-export PRE_CTS_TCL = $(FLOW_CONFIG_DIR)/distribution/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_CONFIG_DIR)/distribution/cts_post.tcl
 export CLOCK_TAP_DEPTH = 4
 export CLOCK_TAP_KEEPOUT = 5.4
