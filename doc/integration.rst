@@ -950,10 +950,11 @@ Work closed
   compliance report and the review table (``doc/``);
 * bit-exact reference model and its tests (``model/``, ``tests/model``);
 * RTL of every unit at full size, with ``LANES = 2``, frozen at ``aa9ca7e``
-  with two later changes named in the specification (RTL freeze): a
-  constant bit of ``delay_spread`` for the register comparison, and the
+  with three later changes named in the specification (RTL freeze): a
+  constant bit of ``delay_spread`` for the register comparison, the
   egress's registered output stage of ``bc27aae`` for the setup miss of
-  ``route-6``, and the ingress reset repair for two reset faults;
+  ``route-6``, and the ingress reset repair of ``4ad31bd`` for two reset
+  faults;
 * self-checking testbench with twelve runs, all passing on the RTL;
 * four-state reset check in Icarus (``tests/four_state``), with its
   self-test without reset;
@@ -1066,8 +1067,9 @@ Open points
   about 39 ps, which the ECO recovered by swaps; the balance step does not
   look at data paths. ``make report-timing`` read a routed database with
   the global-route estimate and so far worse than extraction (``route-13``:
-  -33.6 ps against +6.1 ps); it now extracts a database that has detailed
-  wires, which has not yet been run;
+  -33.6 ps against +6.1 ps). It now extracts a database that has detailed
+  wires: on the detailed route of ``route-15`` it read -12.1 ps, as the
+  swap ECO's own extraction did;
 * the four mutation survivors stay survivors for ``signoff``, which draws
   its own set; each is proved unobservable by ``make mutant-proofs``, run
   outside CI. The leak-step proof rests on Yices, which can pass a false

@@ -72,3 +72,56 @@ synchronizes the FFT reset, so ``u_fft_reset_sync.reset_functional``
 crosses nowhere. With that entry narrowed to the core reset state
 (``ab9bf99``) crossings passed (8 of 8). These are previews on a placed
 database; the whole ``signoff`` run judges them again on the final one.
+
+Detailed route
+--------------
+
+Eight threads, with ``jemalloc``. Two tree-stage runs at lower priority
+shared the machine during its first two iterations (the check of the tree
+refactor, eight threads, and a distribution smoke test, four threads), so
+its time is longer than it would be alone::
+
+    iteration 0: 58,734 violations, 38.4 min, peak 43.8 GB
+    iteration 1: 10,235 violations, 32.2 min, peak 44.5 GB
+    iteration 2:  7,603 violations, 18.8 min
+    iteration 3:    364 violations, 10.6 min
+    iteration 4:     24 violations,  1.7 min
+    later:        3, then 0 violations
+    detailed route 1 h 43 min, stage 1 h 47.7 min, peak 45.5 GB resident
+    Total wire length = 1317676 um.
+
+``make report-timing`` on the routed database (``5_2_route``) extracts the
+wires and reads -12.1 ps in ``func``, the figure the swap ECO reads with
+its own extraction.
+
+First swap ECO
+--------------
+
+::
+
+    [INFO FLW-0960] Before the ECO: setup -12.1 ps, hold -0.5 ps.
+    [INFO FLW-0967] Before the ECO: 31 pins over their slew limit.
+    [INFO FLW-0963] Setup round 1: 166 cells to SLVT, worst setup -3.4 ps.
+    [INFO FLW-0963] Setup round 2: 0 cells to SLVT, worst setup -3.4 ps.
+    [INFO FLW-0975] Slew round 1: 2 drivers one flavour faster, 7 pins over their slew limit.
+    [INFO FLW-0965] After the ECO: setup -3.4 ps, hold -0.5 ps, 7 pins over their slew limit; 166 setup, 2 slew and 10 hold swaps.
+
+``route-13`` read -51.1 ps before and +3.5 ps after. Here the worst path
+has no faster flavour left after the first round, so the routed ECO's
+setup repair takes the remaining 3.4 ps.
+
+Routed ECO
+----------
+
+Repair (``flow/eco_route.tcl``)::
+
+    [INFO FLW-1000] Before the routed ECO: setup -3.4 ps, hold -0.5 ps, 7 pins over their slew limit.
+    [INFO FLW-1011] 10 clock leaves split with 39 copies of their buffers.
+    [INFO RSZ-0038] Inserted 56 buffers in 55 nets.
+    [INFO FLW-1000] After slew repair: setup -7.8 ps, hold -21.8 ps, 0 pins over their slew limit.
+    [INFO FLW-1000] After setup repair: setup 2.4 ps, hold -21.8 ps, 0 pins over their slew limit.
+    [INFO RSZ-0032] Inserted 130 hold buffers.
+    [INFO FLW-1000] After hold repair: setup 2.4 ps, hold 10.0 ps, 0 pins over their slew limit.
+    [INFO FLW-1004] 621 cells added and 1 resized; 164089 cells locked.
+    [INFO FLW-1008] 3965 nets of neighbouring cells routed again.
+    [INFO FLW-1005] 5173 nets changed, 4551 wires removed.
