@@ -1012,6 +1012,11 @@ whole runs of ``route-11`` passed lock as well.
 Open points
 ~~~~~~~~~~~
 
+* the layout of the repaired ingress RTL, ``route-15`` (runs/route-15.rst),
+  has been built through the routed ECO's repair with release 1.0's flow;
+  its routed ECO's route, second swap ECO, GDS, whole ``signoff`` run, own
+  checks and hand-off views (with the earliest models) are still to run,
+  so release 1.0 stays current;
 * the fourth attempt at the insertion delay and the trunk share is the
   equal-length core clock distribution of ``flow/distribution``, built with
   ``CLOCK_DISTRIBUTION=1`` (specification, Clocks; runs ``grt-14`` and

@@ -336,6 +336,17 @@ views and are estimates.
      - none
      - 0 violations
      - 22,509 (sign-off)
+   * - ``route-15``
+     - ``43b4434`` flow, ``4ad31bd`` RTL
+     - the repaired ingress resets with release 1.0's flow: detailed route,
+       first swap ECO and the routed ECO's repair; its route, the second
+       swap ECO, the GDS and the sign-off runs are still to run
+     - +2.4 (flow's extraction, after the routed ECO's repair)
+     - 0
+     - +10.0 (flow's extraction, after the routed ECO's repair)
+     - none
+     - 0 violations (detailed route)
+     - not read
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,
@@ -343,6 +354,6 @@ route-3), cts-3.rst (place-5, cts-3, grt-3 and the tree trials),
 route-4.rst, route-5.rst (place-6 to route-5), ir-1.rst (grid trial),
 route-6.rst (place-7 to route-6), cts-6.rst (tree trial), ir-2.rst (cause
 of the drop of route-6), place-8.rst (place-8 to grt-10), cts-8.rst (tree
-trials and grt-10n), route-10.rst, route-11.rst, route-12.rst, route-13.rst and mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
+trials and grt-10n), route-10.rst, route-11.rst, route-12.rst, route-13.rst, route-14.rst, route-15.rst and mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
 own mode (both test inputs free); grt-2 timing uses global-route
 estimates.

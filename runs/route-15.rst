@@ -125,3 +125,23 @@ Repair (``flow/eco_route.tcl``)::
     [INFO FLW-1004] 621 cells added and 1 resized; 164089 cells locked.
     [INFO FLW-1008] 3965 nets of neighbouring cells routed again.
     [INFO FLW-1005] 5173 nets changed, 4551 wires removed.
+
+Not yet run
+-----------
+
+The routed ECO's detailed route was in its second iteration (16,844
+violations after the first, against 15,600 on ``route-13``) when this
+record was written. The second swap ECO, fill, the final report, the GDS,
+the whole ``signoff`` run, the project's own checks and the hand-off views
+with the earliest models have not been run on ``route-15``. ``make
+signoff`` goes on from the routed ECO's route, since every stage before it
+has its result.
+
+Function checks of the RTL
+--------------------------
+
+``signoff run --only lock,design,bench,coverage,mutants`` on ``87eccf1``:
+bench 16 of 16 items (12 runs), coverage 99.32% of lines and 98.87% of
+branches, mutants 93.3% (28 of 30) and 90% (18 of 20), carrier 28,907
+cycles, worst block 23 cycles over its bound. Model tests: 84 passed and
+the 2 expected failures. Four-state reset check: passed.
