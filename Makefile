@@ -35,7 +35,7 @@ ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ORFS_ROUTE = @test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install libjemalloc2 or set ROUTE_MALLOC"; exit 1; }; \
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS)
 
-.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route eco-final feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells report-trunk-layers plot-placement compliance-report compliance-report-selftest power-ratio power-selftest handoff handoff-check views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route eco-final eco-last feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells report-trunk-layers plot-placement compliance-report compliance-report-selftest power-ratio power-selftest handoff handoff-check views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -78,7 +78,7 @@ grt: cts
 route: grt
 	$(ORFS_ROUTE) route
 
-finish: eco-final
+finish: eco-last
 	$(ORFS_ROUTE) finish
 
 # Timing ECO on the routed and filled database; 5_route.odb becomes its
@@ -110,22 +110,30 @@ ECO_ROUTE_TRIES ?= 6
 ECO_TRUNK_GUIDES ?= 0
 ECO_ROUTE_RUN = LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ECO_ROUTE_CORES) ECO_TRUNK_GUIDES=$(ECO_TRUNK_GUIDES) \
 	run RUN_SCRIPT=$(abspath flow/eco_route.tcl)
+
+# The detailed route of a routed ECO, with its tries: $(1) is the stem of
+# its files (5_6_eco for the routed ECO, 5_10_eco for the last one), $(2)
+# the name of its route logs, $(3) the arguments of every step.
+define ECO_ROUTE_TRIES_LOOP
+	try=1; \
+	until $(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=$(2) ECO_ROUTE_STEP=route $(3); do \
+		cp $(LOGS)/$(2).log $(LOGS)/$(2)_try$$try.log; \
+		sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
+			$(LOGS)/$(2).log > $(RESULTS)/$(1)_release.txt; \
+		if [ ! -s $(RESULTS)/$(1)_release.txt ] || [ $$try -ge $(ECO_ROUTE_TRIES) ]; then \
+			echo "The detailed route of $(1) failed on try $$try (log $(LOGS)/$(2)_try$$try.log)"; exit 1; \
+		fi; \
+		echo "Try $$try stopped on a pin without access: $$(cat $(RESULTS)/$(1)_release.txt)"; \
+		$(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=$(2)_release_try$$try ECO_ROUTE_STEP=release $(3) || exit 1; \
+		try=$$((try + 1)); \
+	done
+endef
+
 eco-route: eco
 	@if [ ! -f $(RESULTS)/5_6_eco_route.odb ] || [ $(RESULTS)/5_4_eco.odb -nt $(RESULTS)/5_6_eco_route.odb ]; then \
-		rm -f $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_7_eco_release.txt && \
+		rm -f $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_6_eco_release.txt && \
 		$(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=5_6_eco_repair ECO_ROUTE_STEP=repair || exit 1; \
-		try=1; \
-		until $(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=5_7_eco_route ECO_ROUTE_STEP=route; do \
-			cp $(LOGS)/5_7_eco_route.log $(LOGS)/5_7_eco_route_try$$try.log; \
-			sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' \
-				$(LOGS)/5_7_eco_route.log > $(RESULTS)/5_7_eco_release.txt; \
-			if [ ! -s $(RESULTS)/5_7_eco_release.txt ] || [ $$try -ge $(ECO_ROUTE_TRIES) ]; then \
-				echo "The routed ECO's detailed route failed on try $$try (log $(LOGS)/5_7_eco_route_try$$try.log)"; exit 1; \
-			fi; \
-			echo "Try $$try stopped on a pin without access: $$(cat $(RESULTS)/5_7_eco_release.txt)"; \
-			$(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=5_7_eco_release_try$$try ECO_ROUTE_STEP=release || exit 1; \
-			try=$$((try + 1)); \
-		done; \
+		$(call ECO_ROUTE_TRIES_LOOP,5_6_eco,5_7_eco_route,); \
 		cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_route.odb && \
 		cp $(RESULTS)/5_6_eco_route.sdc $(RESULTS)/5_route.sdc; \
 	fi
@@ -145,6 +153,23 @@ eco-final: eco-route
 			ECO_INPUT_ODB=5_6_eco_route.odb ECO_INPUT_SDC=5_6_eco_route.sdc ECO_STEM=5_8_eco && \
 		cp $(RESULTS)/5_8_eco.odb $(RESULTS)/5_route.odb && \
 		cp $(RESULTS)/5_8_eco.sdc $(RESULTS)/5_route.sdc; \
+	fi
+
+# Last routed ECO on the second swap ECO's result (5_8_eco): a buffer for
+# each output port that meets logic, and hold buffers on endpoints under
+# ECO_LAST_HOLD_MARGIN by the extracted wires, then the same detailed route
+# with its tries (flow/eco_route.tcl, ECO_ROUTE_REPAIR=last). With nothing to
+# change, the route step keeps the routing and only fills again.
+# 5_route.odb becomes its result. It runs again whenever the second swap ECO
+# is newer.
+ECO_LAST_ARGS = ECO_ROUTE_REPAIR=last ECO_ROUTE_INPUT=5_8_eco ECO_ROUTE_STEM=5_10_eco
+eco-last: eco-final
+	@if [ ! -f $(RESULTS)/5_10_eco_route.odb ] || [ $(RESULTS)/5_8_eco.odb -nt $(RESULTS)/5_10_eco_route.odb ]; then \
+		rm -f $(RESULTS)/5_10_eco_route.odb $(RESULTS)/5_10_eco_release.txt && \
+		$(ECO_ROUTE_RUN) RUN_LOG_NAME_STEM=5_10_eco_repair ECO_ROUTE_STEP=repair $(ECO_LAST_ARGS) || exit 1; \
+		$(call ECO_ROUTE_TRIES_LOOP,5_10_eco,5_11_eco_route,$(ECO_LAST_ARGS)); \
+		cp $(RESULTS)/5_10_eco_route.odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/5_10_eco_route.sdc $(RESULTS)/5_route.sdc; \
 	fi
 
 # One ORFS target without its dependencies, to restart from a saved stage

@@ -766,16 +766,20 @@ exactly only at a fixed count. The flow's own targets are:
    * - ``make place``
      - detailed placement, floorplan check and timing report
    * - ``make cts``, ``make grt``, ``make route``, ``make finish``
-     - clock trees, global route, detailed route, the three ECOs, fill and
+     - clock trees, global route, detailed route, the four ECOs, fill and
        GDS
    * - ``make orfs-do-cts`` (or any ORFS ``do-`` target)
      - one stage again from its saved database
-   * - ``make eco``, ``make eco-route``, ``make eco-final``
+   * - ``make eco``, ``make eco-route``, ``make eco-final``, ``make eco-last``
      - threshold-voltage ECO on the routed database, the routed ECO with
-       buffers and incremental routing, and the threshold-voltage ECO again
-       on its result (``make finish`` runs all three; ``FLOW_VARIANT``
-       selects another results folder; ``ECO_TRUNK_GUIDES=1`` moves the
-       trunk's guides out of the M6 supply bands in the routed ECO)
+       buffers and incremental routing, the threshold-voltage ECO again on
+       its result, and the last routed ECO, which moves clock leaves that
+       hang far from their driver to a nearer driver on the same level under
+       the same gate, buffers output ports that meet logic and repairs hold
+       to a 5 ps margin, then routes the changed nets (``make finish`` runs
+       all four; ``FLOW_VARIANT`` selects another results folder;
+       ``ECO_TRUNK_GUIDES=1`` moves the trunk's guides out of the M6 supply
+       bands in the routed ECO)
    * - ``make mutant-proofs``, ``mutant-proofs-selftest``
      - proofs of the mutation survivors and their self-test
    * - ``make report-domains``, ``report-hold-cells``,

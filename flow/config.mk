@@ -118,6 +118,17 @@ export ECO_HOLD_MARGIN = 5
 # The routed ECO's hold margin: on the trial ecor10c, sign-off read an FF hold
 # endpoint 6.7 ps worse than the routed ECO's own analysis (-1.7 against +5.0)
 export ECO_ROUTE_HOLD_MARGIN = 10
+# The last routed ECO's hold margin (make eco-last): endpoints under it by
+# the extracted wires get hold buffers. On route-15, sign-off read the
+# worst FF hold endpoint within 0.1 ps of the second swap ECO's analysis.
+export ECO_LAST_HOLD_MARGIN = 5
+# The last routed ECO moves a clock leaf to a buffer on its driver's level
+# that is this much nearer to the leaf's registers, and a leaf buffer this
+# far from its registers' centroid onto it (um)
+export ECO_LAST_REHANG_UM = 30
+export ECO_LAST_LEAF_UM = 15
+# Buffer that the routed ECOs put at an output port that meets logic
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 # Cells this close to a cell that the routed ECO adds or moves lose their wires too
 export ECO_NEIGHBOUR_UM = 1.0
 export ECO_SPLIT_LOADS = 24

@@ -126,16 +126,110 @@ Repair (``flow/eco_route.tcl``)::
     [INFO FLW-1008] 3965 nets of neighbouring cells routed again.
     [INFO FLW-1005] 5173 nets changed, 4551 wires removed.
 
-Not yet run
------------
+Routed ECO's route and the second swap ECO
+-----------------------------------------
 
-The routed ECO's detailed route was in its second iteration (16,844
-violations after the first, against 15,600 on ``route-13``) when this
-record was written. The second swap ECO, fill, the final report, the GDS,
-the whole ``signoff`` run, the project's own checks and the hand-off views
-with the earliest models have not been run on ``route-15``. ``make
-signoff`` goes on from the routed ECO's route, since every stage before it
-has its result.
+The routed ECO's route ran in one try (no DRT-1231 stop), six threads::
+
+    iterations: 16,844, 1,459, 858, 36, 4, 4, then 0 violations
+    detailed route 1 h 17 min, peak 45.7 GB resident
+    Total wire length = 1316847 um.
+
+The second swap ECO (``make eco-final``, hold margin 10 ps)::
+
+    [INFO FLW-0960] Before the ECO: setup 1.8 ps, hold -9.8 ps.
+    [INFO FLW-0964] Hold round 1: 56 cells one flavour slower, worst hold -0.8 ps.
+    [INFO FLW-0964] Hold round 2: 0 cells one flavour slower, worst hold -0.8 ps.
+    [INFO FLW-0965] After the ECO: setup 1.8 ps, hold -0.8 ps, 0 pins over their slew limit; 2 setup, 0 slew and 56 hold swaps.
+
+The worst hold path had no slower flavour left. Fill, the final report
+and the GDS followed (10 min), and ``make signoff`` started the whole
+``signoff`` run and the project's own checks on that layout.
+
+First sign-off of route-15: three misses
+----------------------------------------
+
+That run was stopped once its timing, electrical and clock results were
+in; its remaining steps (the drop analysis and gate-level runs of the
+sign-off command, the power ratio and the views) did not finish. What it
+showed:
+
+* ``electrical`` failed one item::
+
+      fail port_buffers: 10 ports meet logic with no buffer or pad between: scan_out[13], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 5 more
+
+  The scan stitch joins each ``scan_out`` port to its chain's last
+  register after the placer's port buffering, and nothing buffered the
+  port. Where that register also feeds logic (here the egress output
+  registers, which end ten chains), the port meets logic. On
+  ``route-13`` every chain's last register drove its port alone or
+  through a long-wire repeater, so the rule held there by chance.
+
+* ``slack`` failed hold at FF in both modes by 0.8 ps on one scan path,
+  ``u_estimate_writer/estimate_write_data[634]`` to ``[611]/SI``, the
+  figure the second swap ECO had read (-0.8 ps).
+
+* The project's clock check failed the skew at both corners: 82.7 ps at SS
+  and 94.4 ps at FF against 80 ps (``route-13``: 74.3 and 61.2 ps). The
+  latest registers were all below copies of split leaves. The routed ECO
+  splits a wide clock leaf and hangs each copy on the leaf buffer's input
+  net at its registers' centroid, so one level-3 net of the sequencer
+  (``clk_core_u_sequencer_l3_80``) came to drive eleven leaves over 80 x
+  65 um (70.6 fF, 61.5 ps at FF), and its farthest copies came 90 ps after
+  the earliest register at FF (per-sink latencies from ``report_clocks``
+  with ``REPORT_SINK_FILE``). Every register later than 325 ps at FF hung
+  below four such level-3 nets.
+
+The rest of what that run finished passed: lock, size, design, bench,
+structure, coverage, equivalence, grid, mutants, lvs, rtl, power, macros,
+parasitics, corners, drc, exceptions, constrained, clocks and sdc of the
+sign-off command; the feed points (unchanged), the four-state check, scan
+shift through all 16 chains and its self-test, the SRAM clock leads
+(largest 28.5 ps at SS), ``clk_fft``, the threshold-voltage share, and the
+product rules and the reports' self-test each open only on their pending
+rows. Insertion read 518.1 ps at SS and the trunk 91.80% of 14,369.2 um,
+both pending.
+
+Last routed ECO
+---------------
+
+A new scripted stage, ``make eco-last`` (``flow/eco_route.tcl`` with
+``ECO_ROUTE_REPAIR=last``), runs on the second swap ECO's result and
+routes the changed nets as the routed ECO does:
+
+* every clock leaf buffer whose registers' centroid is more than 30 um
+  nearer to another buffer on its driver's level, below the same parent
+  (so under the same clock gate), moves to that buffer's output net, and a
+  leaf buffer more than 15 um from its registers' centroid moves onto it;
+  SRAM clock buffers keep their place;
+* every output port that meets logic gets a buffer of its own beside its
+  pin (the routed ECO now does this too);
+* hold is repaired with buffers to a 5 ps margin by the extracted wires
+  (setup repair only if the moves leave a setup miss).
+
+On ``route-15``::
+
+    [INFO FLW-1020] 13 clock leaves moved to a nearer driver, 5 onto their registers.
+    [INFO FLW-1000] After the leaf moves: setup 1.8 ps, hold -2.4 ps, 0 pins over their slew limit.
+    [INFO FLW-1017] 14 output ports buffered.
+    [INFO RSZ-0032] Inserted 3 hold buffers.
+    [INFO FLW-1000] After hold repair: setup 1.8 ps, hold 5.2 ps, 0 pins over their slew limit.
+    [INFO FLW-1004] 17 cells added, 0 resized and 5 moved; 164706 cells locked.
+    [INFO FLW-1005] 105 nets changed, 86 wires removed.
+
+Among the moves: ``l4_264_split4`` from ``l3_80`` (87.0 um from its
+registers) to ``l3_82`` (18.6 um), ``l4_266`` from ``l3_80`` (90.4 um) to
+``l3_81`` (4.7 um), and ``l4_271_split1`` from ``l3_82`` (76.9 um) to
+``l3_83`` (5.1 um). A first try of this stage, before SRAMs were left out
+of the leaf moves, also moved the eleven SRAM clock buffers and was
+stopped before its route; another, with only the port buffers and hold,
+was ended by the kernel's out-of-memory killer ten minutes into its
+route while report runs shared the machine.
+
+Its detailed route (six threads) left 486 violations after the first
+iteration and was in the second when this record was written; the
+finish, the whole ``signoff`` run, the project's own checks and the
+hand-off views then run from ``make signoff`` (``RUN_NAME=route-15``).
 
 Function checks of the RTL
 --------------------------
