@@ -406,7 +406,14 @@ if {$step eq "repair"} {
     regsub -all {[^A-Za-z0-9]+} [$port getName] _ suffix
     set name "output_[string trimright $suffix _]"
     set buffer [odb::dbInst_create $block $port_buffer $name]
-    set buffered [odb::dbNet_create $block "${name}_net"]
+    # A net that carries the port's name keeps it on the port's side, or the
+    # written netlist would give the port two drivers.
+    set buffered_name "${name}_net"
+    if {[$net getName] eq [$port getName]} {
+      $net rename "${name}_in"
+      set buffered_name [$port getName]
+    }
+    set buffered [odb::dbNet_create $block $buffered_name]
     $port disconnect
     $port connect $buffered
     [$buffer findITerm A] connect $net

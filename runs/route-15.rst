@@ -226,10 +226,31 @@ stopped before its route; another, with only the port buffers and hold,
 was ended by the kernel's out-of-memory killer ten minutes into its
 route while report runs shared the machine.
 
-Its detailed route (six threads) left 486 violations after the first
-iteration and was in the second when this record was written; the
-finish, the whole ``signoff`` run, the project's own checks and the
-hand-off views then run from ``make signoff`` (``RUN_NAME=route-15``).
+Its detailed route (six threads) had 486 violations after the first
+iteration and none after the second; like the routed ECO's, each
+iteration walks the whole die, so 105 changed nets took as long and as
+much memory as 5,173::
+
+    repair 5 min; detailed route 1 h 0 min, peak 45.6 GB resident
+    Total wire length = 1316504 um.
+    [INFO ANT-0002] Found 0 net violations.
+
+Fill, the final report and the GDS followed, and ``make signoff``
+(``RUN_NAME=route-15``) started the whole ``signoff`` run and the
+project's own checks on the result. The scan shift check failed at once::
+
+    FAIL chain 10: loop through output_scan_out_10
+    tests/scan/scan_shift_tb.sv:26: vvp.tgt error: uwire "scan_out" must have a single driver, found (5).
+
+Where the net before a port carried the port's own name (``scan_out[0]``,
+``[10]``, ``[11]`` and ``[12]``, whose chains end in a long-wire
+repeater), the stage moved the port to a new net and left the name on the
+old one, so the written netlist gave those ports two drivers. The run was
+stopped. ``flow/eco_route.tcl`` now renames such a net ``<buffer>_in`` and
+gives the port's side the port's name; ``route-15``'s routed database was
+brought to the same names by ``flow/patches/route15_port_nets.tcl``
+(names only, no wire touched; four nets), and ``make signoff`` ran again
+from the fill.
 
 Function checks of the RTL
 --------------------------
