@@ -252,6 +252,40 @@ brought to the same names by ``flow/patches/route15_port_nets.tcl``
 (names only, no wire touched; four nets), and ``make signoff`` ran again
 from the fill.
 
+Sign-off of the last ECO's layout (partial)
+-------------------------------------------
+
+``make signoff`` from the fill, at ``cf55028`` (the patched database).
+At the time of this record (08:31 UTC) the sign-off command had passed
+lock, design, size, bench, coverage, structure, placement, equiv,
+mutants, lvs, grid, gatesim (24 of 24), rtl, electrical (13 of 13, the
+port buffers included), parasitics, slack (42 of 42) and corners; its
+drop analysis was still running, so the whole run has no verdict yet.
+The worst slacks in its timing reports (``func``; ``shift`` is the same
+for hold)::
+
+    setup SS +1.8 ps; hold FF +2.1 ps, TT +14.6 ps, SS +13.1 ps
+
+The project's own checks so far: feed points (unchanged), four-state,
+scan shift through all 16 chains and its self-test, threshold-voltage
+share, and open only on their pending rows the product rules, the reports'
+self-test and both clock reports. The clock reports::
+
+    PASS skew: clk_core at slow: 74.3 ps over 18571 sinks, limit 80 ps
+    PASS skew: clk_core at fast: 61.2 ps over 18571 sinks, limit 80 ps
+    PASS sram: clk_core at slow: largest SRAM clock lead 28.6 ps, limit 40 ps
+    FAIL insertion: clk_core at slow: 508.3 ps, limit 350 ps          (pending)
+    FAIL trunk: 91.76% of 14122.8 um on M5 to M7 over 652 nets, target 95%   (pending)
+
+So the leaf moves brought the skew back to ``route-13``'s figures (74.3
+and 61.2 ps) and took 9.8 ps off the insertion (518.1 to 508.3 ps). The
+trunk share is 0.64 points under ``route-13``'s 92.40%. Not finished at
+this record: the sign-off command's drop analysis and its verdict, the
+idle-power check, the hand-off views with the earliest models and their
+self-test. Its mutant run listed survivor 5 (the test enable of
+``g_lane[0].u_lane_gate`` inverted at the gate's SE pin), which the
+function checks of ``87eccf1`` did not list; the mutants check passed.
+
 Function checks of the RTL
 --------------------------
 
