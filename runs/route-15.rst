@@ -260,7 +260,7 @@ At the time of this record (08:31 UTC) the sign-off command had passed
 lock, design, size, bench, coverage, structure, placement, equiv,
 mutants, lvs, grid, gatesim (24 of 24), rtl, electrical (13 of 13, the
 port buffers included), parasitics, slack (42 of 42) and corners; its
-drop analysis was still running, so the whole run has no verdict yet.
+drop analysis was still running, so the whole run has no verdict yet; its power check passed later (4 of 4).
 The worst slacks in its timing reports (``func``; ``shift`` is the same
 for hold)::
 
