@@ -189,12 +189,11 @@ Clocks
 The two clocks are asynchronous, and the chip needs no phase relation
 between them. The block is rated at the periods in the table, 941 ps and
 2,034.5 ps, a ratio of about 2.16. The minimum reset length and the time
-``s_axis_tready`` takes to rise after a reset are given for those periods,
-and the FFT reset relies on the core seeing it within a few ``fft_clk``
-cycles. A faster ``fft_clk`` or a slower ``core_clk`` needs both figures
-derived again. Only the ingress FIFO's Gray pointers, each reset
-state and the FIFO words cross between them. The pointers and the reset
-states pass through two-flop synchronizers, and the words are read only once
+``s_axis_tready`` takes to rise after a reset are given for those periods.
+A faster ``fft_clk`` or a slower ``core_clk`` needs both figures
+derived again. Only the ingress FIFO's Gray pointers, the core reset
+state and the FIFO words cross between them. The pointers and the core reset
+state pass through two-flop synchronizers, and the words are read only once
 the synchronized write pointer shows them written. Every crossing is
 bounded by a maximum delay of one core period (941 ps) with clock latency
 ignored, in both directions, and has no hold check. The crossing check of

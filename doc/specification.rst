@@ -414,8 +414,8 @@ Clocks
      - 10 ns
      - the FIFO write side
 
-The clocks are asynchronous. Only the FIFO's Gray pointers, the reset states
-and the FIFO words (qualified by the Gray pointers) cross between them. Every
+The clocks are asynchronous. Only the FIFO's Gray pointers, the core reset
+state and the FIFO words (qualified by the Gray pointers) cross between them. Every
 crossing is bounded by a maximum delay of one core period with clock latency
 ignored, and has no hold check.
 

@@ -19,7 +19,7 @@ module ingress_fifo (
   output logic         read_sop
 );
 
-  // Crossings: the Gray pointers and the two reset states pass through sync_bit
+  // Crossings: the Gray pointers and the core reset state pass through sync_bit
   // instances, one per bit, each fed straight from a register of the other side.
   // The storage words cross only through the read mux, whose select is the read
   // pointer, into the output register, whose enable needs the synchronized write
