@@ -244,14 +244,12 @@ counts = {"PASS": 0, "FAIL": 0}
 # Stated tolerances of the models against the layout's own timing, as
 # (picoseconds, fraction of the measured value); the larger one applies.
 # Setup, hold and clock latency come from the same paths as the model and
-# agree to rounding. A clock to output is read from the model's load table
-# at the port's SDC load, while the layout drives the extracted port net,
-# and the two differ by up to about 3% of the delay. The earliest model is
-# read as a timer reads it, at the SDC load plus the output pin's own
-# capacitance, where views.tcl moved it to the layout's earliest arrival.
-# OpenSTA times both models as their tables give, to rounding.
+# agree to rounding. A clock to output is read as a timer reads it, at the
+# SDC load plus the output pin's own capacitance, where views.tcl moved both
+# models to the layout's latest and earliest arrivals. OpenSTA times both
+# models as their tables give, to rounding.
 TOLERANCE = {
-    "clock_to_output_max": (20.0, 0.04),
+    "clock_to_output_max": (1.0, 0.0),
     "clock_to_output_min": (1.0, 0.0),
     "setup": (1.0, 0.0),
     "hold": (1.0, 0.0),
@@ -759,7 +757,7 @@ def check_lib(corner, measured, latest):
                 value, load = measured[key]
                 table = parse_table(table, None)
                 timed = lookup(table, load + own)
-                model = timed if kind == "clock_to_output_min" else lookup(table, load)
+                model = timed if kind.startswith("clock_to_output") else lookup(table, load)
                 if kind == delay:
                     tables[key] = timed
                     if group == "cell_rise":

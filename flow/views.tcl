@@ -411,14 +411,18 @@ if {$kind eq "lib"} {
   puts "views: [llength $rows] port timings measured into $table"
 }
 
-# EARLIEST MODEL
-# The earliest model is the latest one with each clock-to-output table moved
-# to the earliest arrival at the port's SDC load; both paths leave through
-# the same port driver. It is not swept over the loads, because set_load
-# keeps the port net's reduced parasitics and the arrival does not change.
-# A timer adds an output pin's own capacitance to the load it reads the
-# table at, so the table is moved at the SDC load plus that capacitance.
-# Read plainly after the latest model, it replaces that model in OpenSTA.
+# LATEST AND EARLIEST MODELS
+# write_timing_model's clock to output ran 4 to 5% above the layout's own
+# timing on route-15 (scan_out[1] at SS: 603.1 against 575.4 ps), and no
+# derate setting moved it. So each clock-to-output table keeps the written
+# slope and is moved to the layout's latest arrival, and a copy to its
+# earliest arrival, at the port's SDC load; both paths leave through the
+# same port driver. The arrivals are not swept over the loads, because
+# set_load keeps the port net's reduced parasitics and the arrival does not
+# change. A timer adds an output pin's own capacitance to the load it reads
+# the table at, so the tables are moved at the SDC load plus that
+# capacitance. Read plainly after the latest model, the earliest one
+# replaces it in OpenSTA.
 if {$kind eq "lib"} {
   set channel [open $model]
   set lines [split [read $channel] \n]
@@ -426,13 +430,17 @@ if {$kind eq "lib"} {
 
   set tables {}
   set pin_capacitance {}
+  set pin ""
   set group ""
   set number -1
   foreach line $lines {
     incr number
     if {[regexp {^\s*pin\("(.+)"\)} $line -> pin]} {
       dict set pin_capacitance $pin 0.0
-    } elseif {[regexp {^\s*capacitance : ([-0-9.e]+);} $line -> capacitance]} {
+    } elseif {[regexp {^\s*bus\(} $line]} {
+      # A bus group's own capacitance belongs to no pin
+      set pin ""
+    } elseif {$pin ne "" && [regexp {^\s*capacitance : ([-0-9.e]+);} $line -> capacitance]} {
       dict set pin_capacitance $pin $capacitance
     } elseif {[regexp {^\s*timing\(\)} $line]} {
       set related ""
@@ -446,7 +454,7 @@ if {$kind eq "lib"} {
       if {$type in {min_clock_tree_path max_clock_tree_path}} {
         set group ""
       } elseif {$type ne "rising_edge"} {
-        puts "FAIL lib: $pin has a $type arc, the earliest model takes rising_edge arcs only"
+        puts "FAIL lib: $pin has a $type arc, the models are moved on rising_edge arcs only"
         exit 1
       }
     } elseif {$group ne "" && [regexp {^\s*index_1\("(.*)"\)} $line -> index]} {
@@ -465,41 +473,49 @@ if {$kind eq "lib"} {
   foreach port [get_ports *] {
     dict set port_named [get_full_name $port] $port
   }
-  set earliest {}
-  foreach table $tables {
-    lassign $table number pin related group index values
-    set port [dict get $port_named $pin]
-    set edge [expr {$group eq "cell_rise" ? "rise" : "fall"}]
-    if {![dict exists $earliest $pin $edge]} {
-      dict set earliest $pin $edge [output_arrivals $port min $edge]
+  set original $lines
+  foreach side {max min} {
+    set lines $original
+    set arrivals {}
+    foreach table $tables {
+      lassign $table number pin related group index values
+      set port [dict get $port_named $pin]
+      set edge [expr {$group eq "cell_rise" ? "rise" : "fall"}]
+      if {![dict exists $arrivals $pin $edge]} {
+        dict set arrivals $pin $edge [output_arrivals $port $side $edge]
+      }
+      if {![dict exists $arrivals $pin $edge $related]} {
+        puts "FAIL lib: no $side $edge path from $related to $pin"
+        exit 1
+      }
+      set load [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]] + [dict get $pin_capacitance $pin]}]
+      set position 1
+      while {$position < [llength $index] - 1 && [lindex $index $position] < $load} {
+        incr position
+      }
+      lassign [lrange $index $position-1 $position] low high
+      lassign [lrange $values $position-1 $position] below above
+      set written [expr {$below + ($above - $below) * ($load - $low) / ($high - $low)}]
+      set shift [expr {[dict get $arrivals $pin $edge $related] * 1e12 - $written}]
+      set moved [lmap value $values {format %.5f [expr {$value + $shift}]}]
+      lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"[join $moved ,]\")"]
     }
-    if {![dict exists $earliest $pin $edge $related]} {
-      puts "FAIL lib: no earliest $edge path from $related to $pin"
-      exit 1
-    }
-    set load [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]] + [dict get $pin_capacitance $pin]}]
-    set position 1
-    while {$position < [llength $index] - 1 && [lindex $index $position] < $load} {
-      incr position
-    }
-    lassign [lrange $index $position-1 $position] low high
-    lassign [lrange $values $position-1 $position] below above
-    set latest [expr {$below + ($above - $below) * ($load - $low) / ($high - $low)}]
-    set shift [expr {[dict get $earliest $pin $edge $related] * 1e12 - $latest}]
-    set moved [lmap value $values {format %.5f [expr {$value + $shift}]}]
-    lset lines $number [regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"[join $moved ,]\")"]
-  }
 
-  if {![regsub "^library \\($name\\)" [lindex $lines 0] "library (${name}_early)" first]} {
-    puts "FAIL lib: $model does not open with library ($name)"
-    exit 1
+    if {$side eq "max"} {
+      set target $model
+    } else {
+      if {![regsub "^library \\($name\\)" [lindex $lines 0] "library (${name}_early)" first]} {
+        puts "FAIL lib: $model does not open with library ($name)"
+        exit 1
+      }
+      lset lines 0 $first
+      set target $dir/${name}_early.lib
+    }
+    set channel [open $target w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    puts "views: [llength $tables] clock-to-output tables moved to the $side arrivals into $target"
   }
-  lset lines 0 $first
-  set early $dir/${name}_early.lib
-  set channel [open $early w]
-  puts -nonewline $channel [join $lines \n]
-  close $channel
-  puts "views: [llength $tables] clock-to-output tables moved to the earliest arrivals into $early"
 }
 
 puts "views: $kind done"
