@@ -13,13 +13,13 @@ We hand over a LEF abstract with the reserved M6 and M7 tracks left open,
 Liberty timing models at SS, TT and FF, netlists with and without physical
 cells, SPEF for each corner, a self-contained SDC for each mode, the GDS and
 the routed database. A manifest lists every file with its checksum and the
-commit it was written from. Release 1.0 is run ``route-13``. It is not
-signed off, because two of the requirements' targets are missed on it: the
-clock insertion delay (501.5 ps against 350 ps) and the clock trunk share on
-M5 to M7 (92.40% against 95%). Both are listed under Open items with the
-other open figures. Release 1.0 was built from RTL with two ingress reset
-faults, which the head's RTL repairs (Resets); the repaired RTL has no
-finished layout yet.
+commit it was written from. Release 1.0.1 is run ``route-15``, the layout
+of the repaired ingress resets (Resets). It is not signed off, because two
+of the requirements' targets are missed on it: the clock insertion delay
+(508.3 ps against 350 ps) and the clock trunk share on M5 to M7 (91.76%
+against 95%). Both are listed under Open items with the other open figures.
+Release 1.0 (``route-13``) has the two ingress reset faults and should be
+replaced by release 1.0.1.
 
 Runs quoted
 -----------
@@ -34,11 +34,17 @@ cell says that it is not yet measured.
    * - run
      - flow and RTL
      - what it is
+   * - ``route-15``
+     - flow of ``43b4434`` and ``cf55028``, RTL of ``4ad31bd``, sign-off
+       at ``cbc5b46``
+     - release 1.0.1: every stage from synthesis to GDS built stage by
+       stage, with the whole ``signoff`` run, the project's reports and the
+       hand-off views
    * - ``route-13``
      - flow of ``7089111``, RTL of ``bc27aae``
      - release 1.0: every stage from synthesis to GDS built by ``make
        signoff`` on a clean checkout, with the whole ``signoff`` run, the
-       project's reports and the hand-off views
+       project's reports and the hand-off views; quoted for comparisons
    * - ``route-11``
      - flow of ``9bc0d9a``, RTL of ``bc27aae``
      - the routed layout before the release, built in stages; quoted
@@ -55,13 +61,14 @@ cell says that it is not yet measured.
      - reference model at the head
      - the model's own tests, including its two expected failures
 
-``route-13`` is built by the flow at the head. Its floorplan, pins and
-grid are those of ``route-10``, since the floorplan stage is the same and
-keeps the frozen outline; its routed ECO adds and resizes cells in free rows
-and routes the changed nets again and moves no placed cell, pin or grid
-shape. So the pin map, the grid and the reserved tracks measured on
-``route-10`` hold for ``route-13``, whose hand-off check reads the same
-pins, supply shapes and open tracks.
+``route-15`` is built by the flow at the head, apart from a name patch of
+four port nets (Release 1.0.1). Its floorplan, pins and grid are those of
+``route-10``, since the floorplan stage is the same and keeps the frozen
+outline; its routed ECOs add, resize and move cells in free rows and route
+the changed nets again, and move no pin or grid shape. So the pin map, the
+grid and the reserved tracks measured on ``route-10`` hold for
+``route-15``, whose hand-off check reads the same pins, supply shapes and
+open tracks.
 
 The ``route-6`` figures still quoted come from an older flow, so they can
 change once measured on ``route-10``. That flow differs in these points:
@@ -197,7 +204,7 @@ state pass through two-flop synchronizers, and the words are read only once
 the synchronized write pointer shows them written. Every crossing is
 bounded by a maximum delay of one core period (941 ps) with clock latency
 ignored, in both directions, and has no hold check. The crossing check of
-the whole ``signoff`` run passes on ``route-13``.
+the whole ``signoff`` run passes on ``route-15`` (8 of 8).
 
 Uncertainty is 28 ps for setup and 8 ps for hold, with 5% OCV on cells and
 wires and 10% on the SRAMs, whose only view is typical.
@@ -233,12 +240,12 @@ Port budgets count from the mean clock arrival at the block's registers:
      - static
      - held at 0 in ``func`` and at 1 in ``shift``
 
-With these constraints the whole ``signoff`` run of ``route-13`` meets setup
-at SS in ``func`` by 6.1 ps and hold at FF by 4.9 ps.
+With these constraints the whole ``signoff`` run of ``route-15`` meets setup
+at SS in ``func`` by 1.8 ps and hold at FF by 2.1 ps.
 
 The Liberty models carry the block's insertion delay in their arcs, so the
 chip balances its clocks to the models and not to the pins. The figures below
-are measured on the final database of ``route-13`` with the extracted wires
+are measured on the final database of ``route-15`` with the extracted wires
 read back. The port register figures come from the clock check of the whole
 ``signoff`` run, the others from the project's clock report.
 
@@ -247,35 +254,35 @@ read back. The port register figures come from the clock check of the whole
 
    * - figure
      - target
-     - ``route-13`` at SS
-     - ``route-13`` at FF
+     - ``route-15`` at SS
+     - ``route-15`` at FF
    * - ``clk_core`` insertion, min, mean, max
      - 350 ps at SS
-     - 427.2, 451.1, 501.5 ps
-     - 274.5, 291.5, 335.7 ps
+     - 434.0, 459.6, 508.3 ps
+     - 281.6, 296.0, 342.9 ps
    * - ``clk_core`` skew, SRAMs included
      - 80 ps
      - 74.3 ps
      - 61.2 ps
    * - SRAM clocks ahead of their registers
      - 0 to 40 ps
-     - 11.3 to 30.8 ps, every SRAM
-     - 2.3 to 23.8 ps
+     - 7.4 to 28.6 ps, every SRAM
+     - 1.3 to 22.3 ps
    * - ``clk_core`` port registers from the mean arrival
      - 47.05 ps
-     - 19.9 ps
-     - 16.1 ps
+     - 25.3 ps
+     - 16.3 ps
    * - ``clk_fft`` insertion and skew
      - 350 ps, 80 ps
-     - 257.9 ps, 14.8 ps
-     - 149.3 ps, 11.0 ps
+     - 269.6 ps, 18.0 ps
+     - 155.2 ps, 8.0 ps
    * - clock trunk on M5 to M7
      - 95% of its length
-     - 92.40% of 14,676.5 um over 618 nets
+     - 91.76% of 14,122.8 um over 652 nets
      -
 
 Skew, the SRAM leads and the port registers meet their targets. The
-``clk_core`` insertion stays 151.4 ps over its target, because every segment
+``clk_core`` insertion stays 158.3 ps over its target, because every segment
 of the tree, from the south-edge pin through the feed and the lines to the
 gates down to the four levels, is over its share (*Cimbalom-MUD
 specification*, Clocks).
@@ -330,14 +337,14 @@ bypassed. Both clocks shift at 10 ns.
    * - chains
      - ports
      - clock
-     - flops in ``route-10``
+     - flops in ``route-15``
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2, 4, 5, 7, 8, 9, 11, 12
+   * - 0, 1, 3, 5, 7, 8, 10, 12
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk_core``
      - 1,326 each
      - true
-   * - 3, 6, 10, 13
+   * - 2, 4, 6, 9, 11, 13
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk_core``
      - 1,325 each
@@ -345,25 +352,24 @@ bypassed. Both clocks shift at 10 ns.
    * - 14
      - ``scan_in[14]``, ``scan_out[14]``
      - ``clk_fft``
-     - 532
-     - true
+     - 529
+     - inverted
    * - 15
      - ``scan_in[15]``, ``scan_out[15]``
      - ``clk_fft``
-     - 531
-     - inverted
+     - 528
+     - true
    * - all
      -
      -
-     - 19,623
+     - 19,615
      -
 
 Each ``SDFH`` flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and a chain of odd length delivers its pattern
-inverted. The counts are those the flow reported when it stitched the
-placement that ``route-10`` was built from, and the polarities follow from
-them. Shift through all 16 chains passed in simulation of the ``route-13``
-final netlist (``make scan-sim``), with the same lengths and polarities.
+inverted. The counts are those that the scan shift check found in the
+``route-15`` final netlist, through which shift passed in all 16 chains
+(``make scan-sim``).
 
 Top-level grid
 --------------
@@ -413,11 +419,11 @@ on free tracks, 0.216 um M5 straps and M1 and M2 rails.
    * - static drop, sign-off
      - 1.79% (11.3 mV) on VDD, 1.64% (10.3 mV) on VSS, both worst at the
        coefficient SRAM
-     - whole ``signoff`` run of ``route-13``
+     - whole ``signoff`` run of ``route-15``
 
 The feed points were generated from the ``route-6`` database. ``route-10``,
-``route-11`` and ``route-13`` have their M7 wires at the same places, so the
-same points serve them; regenerated from ``route-13`` by ``make signoff``
+``route-11``, ``route-13`` and ``route-15`` have their M7 wires at the same
+places, so the same points serve them; regenerated from ``route-15``
 (``make feed-points``) they are unchanged. A chip
 grid at another offset moves the feed points along the M7 wires, and the
 drop analysis then has to be run again. The feed-point coordinates are kept
@@ -463,8 +469,8 @@ spacing on each side open, so a router that reads only the abstract can use
 them. The openings are taken from the layout's own reservations, and the
 hand-off check fails an abstract in which any reserved track is obstructed
 or narrowed, or which has an opening elsewhere. The ``route-6`` abstract
-leaves all 1,828 tracks open, and so do the ``route-10``, ``route-11`` and
-``route-13`` abstracts.
+leaves all 1,828 tracks open, and so do the ``route-10``, ``route-11``,
+``route-13`` and ``route-15`` abstracts.
 
 Power
 -----
@@ -481,22 +487,22 @@ Idle is the time between DMRS occasions with both clocks running.
      - value
      - run
    * - sign-off power check, full load
-     - 71.6 mW in the cells, 100.2 mW in the SRAMs from the configuration's
-       macro power, 171.8 mW in all (``route-11``: 171.7 mW, 14.6 mW of it
-       in the clock tree)
-     - whole ``signoff`` run of ``route-13``
+     - 72.2 mW in the cells, 100.2 mW in the SRAMs from the configuration's
+       macro power, 172.5 mW in all, 14.6 mW of it in the clock tree
+       (``route-13``: 171.8 mW)
+     - whole ``signoff`` run of ``route-15``
    * - standard cells at full load
-     - 69.69 mW
-     - ``route-13``
+     - 69.77 mW
+     - ``route-15``
    * - standard cells at idle
-     - 7.69 mW, of which 5.59 mW leakage
-     - ``route-13``
+     - 7.83 mW, of which 5.63 mW leakage
+     - ``route-15``
    * - idle against full load (limit 15%)
-     - 11.04%
-     - ``route-13``
+     - 11.23%
+     - ``route-15``
    * - SRAMs at full load and at idle, same activity
      - 32.93 mW and 32.86 mW
-     - ``route-13``
+     - ``route-15``
 
 The two SRAM figures come from different methods and have not been
 reconciled. The idle figure holds the SRAM read data between reads, as the
@@ -524,11 +530,15 @@ holds every view against that database.
    * - Liberty, ``func``
      - one model each at SS, TT and FF, each written in a session with only
        its own corner loaded, without derates and without the SDC's driving
-       cells, with the outline's area as the cell area
+       cells, with the outline's area as the cell area. Every clock-to-output
+       table keeps the slope that ``write_timing_model`` gives and is moved
+       to the layout's latest arrival at the port's SDC load plus the pin's
+       own capacitance, because the tool's tables read 3 to 5% later than
+       the layout's own timing
    * - earliest Liberty, ``func``
      - ``cimbalom_mud_func_<corner>_early.lib`` at each corner: the same
        model with every clock-to-output table moved to the earliest arrival
-       at the port's SDC load. It is read as the corner's minimum library
+       at the same load. It is read as the corner's minimum library
        (``read_liberty -min`` in OpenSTA, ``set_min_library`` elsewhere).
        Read plainly after the latest model, it replaces that model
    * - port timing, ``func``
@@ -582,37 +592,33 @@ OpenROAD. Every model arc is compared with the port timing of its corner:
 
    * - arc
      - tolerance
-   * - clock to output, latest model
-     - 20 ps or 4% of the layout's value, whichever is larger
-   * - clock to output, earliest model
+   * - clock to output, latest and earliest model, at the SDC load plus
+       the pin's own capacitance
      - 1 ps
    * - setup and hold at the inputs
      - 1 ps
    * - earliest and latest clock arrival
      - 1 ps
 
-The wider tolerance on the outputs is needed because the model gives the
-clock to output from its load table at the port's SDC load, while the
-layout drives its extracted port net, and the two differ by up to about 3%
-of the delay.
-
 A timing view with the latest model as the maximum library and the
 earliest as the minimum gives both ends of every clock to output, and the
 check times every output that way in OpenSTA; a warning, or an arrival that
-differs from the tables by more than 0.1 ps, fails it. The earliest tables
-take the latest tables' load slope, so away from the SDC load they are
+differs from the tables by more than 0.1 ps, fails it. Both tables take
+the load slope of ``write_timing_model``, so away from the SDC load they are
 only as exact as that slope (within about 1.2 ps between 1.4 and 11.5 fF at
 FF on a placed database; earlier than the layout at larger loads). A
 layout timing with no arc in either model fails the check.
 
-Release 1.0's views have no earliest model. A hold check at the top level
-with them is optimistic by as much as the earliest path to an output runs
-ahead of the latest (see Known limitations).
+The ``route-15`` views pass the check (23 of 23), with 576 arcs in each
+model and a median latest clock to output of 582.9 ps at SS, 439.9 ps at
+TT and 359.6 ps at FF. The earliest clock to output runs up to 52.5 ps
+ahead of the latest at SS, 37.7 ps at TT and 30.0 ps at FF.
 
-The ``route-13`` views pass the check, with 575 arcs in each model and a
-median clock to output of 554.0 ps at SS, 417.9 ps at TT and 343.4 ps at FF;
-the largest difference from the layout is +21.8 ps at SS, +14.1 ps at TT and
-+9.9 ps at FF, all on ``m_axis_tdata`` clock to output.
+Release 1.0's views have no earliest model, and their latest model is the
+tool's, 3 to 5% later than the layout. A hold check at the top level with
+them is optimistic by as much as the earliest path to an output runs ahead
+of the latest, up to 30.3 ps at SS, 21.4 ps at TT and 16.1 ps at FF on
+``route-13``.
 
 The SRAMs have one typical view, read at every corner with a 10% derate in
 the ``signoff`` run, so every SRAM timing figure is an estimate. The models
@@ -636,17 +642,16 @@ moves them and needs the analysis again.
 Open items
 ----------
 
-The whole ``signoff`` run of ``route-13``, release 1.0, ended SIGNOFF PASS:
-27 checks passed and none is open (lock had nothing to compare in the clean
-clone that built it; ``signoff lock`` on the same ``signoff/`` files passes).
-Setup is met by 6.1 ps at SS, hold by 4.9 ps at FF, the clock slew at the
-registers is 55.3 ps against 60 ps, no pin is over the 0.32 ns slew limit,
-and the static drop is 1.79% on VDD and 1.64% on VSS. Hold at FF has 4.9 ps
-to spare; flat timing of a top with the block's netlist and parasitics can
-read hold a few ps worse than the block alone, so the chip's own flat
-analysis, not the Liberty model, should judge hold at the block's inputs
-and inside it. The project's own checks in the same ``make signoff`` ended
-``SIGN-OFF CHECKS OPEN``, so release 1.0 is not signed off. The first two
+The whole ``signoff`` run of ``route-15``, release 1.0.1, ended SIGNOFF
+PASS: 28 checks passed and none is open. Setup is met by 1.8 ps at SS, hold
+by 2.1 ps at FF, the clock slew at the registers is 43.1 ps against 60 ps,
+no pin is over the 0.32 ns slew limit, and the static drop is 1.79% on VDD
+and 1.64% on VSS. Hold at FF has 2.1 ps to spare; flat timing of a top with
+the block's netlist and parasitics can read hold a few ps worse than the
+block alone, so the chip's own flat analysis, not the Liberty model, should
+judge hold at the block's inputs and inside it. The project's own checks in
+the same run were open only on their pending rows, so release 1.0.1 is not
+signed off. The first two
 items below are the requirements' targets that stay missed, and the others
 are test figures under their bars.
 
@@ -658,13 +663,13 @@ are test figures under their bars.
      - limit
      - run
    * - ``clk_core`` insertion at SS
-     - 501.5 ps, missed after three attempts
+     - 508.3 ps, missed after three attempts
      - 350 ps
-     - ``route-13``
+     - ``route-15``
    * - clock trunk on M5 to M7
-     - 92.40%; 94.74% on trial ``route-12``, missed after three attempts
+     - 91.76%; 94.74% on trial ``route-12``, missed after three attempts
      - 95%
-     - ``route-13``, ``route-12``
+     - ``route-15``, ``route-12``
    * - project report self-test
      - 9 of 10 faults caught
      - every fault
@@ -672,8 +677,9 @@ are test figures under their bars.
    * - mutation survivors
      - 28 of 30 and 18 of 20 caught
      - 85% and 70%
-     - ``signoff`` mutants on ``bc27aae``. The four survivors are proved
-       unobservable outside CI, and the leak-step proof rests on Yices.
+     - ``signoff`` mutants on ``4ad31bd`` (``route-15``). The four
+       survivors are proved unobservable outside CI, and the leak-step proof
+       rests on Yices.
 
 The hold, clock slew and pin slew misses of ``route-10`` were mended by the
 routed ECO and the second threshold-voltage ECO of ``make finish``: the
@@ -683,7 +689,12 @@ went to a slower flavour where hold on the split leaves' registers read
 -4.2 ps at FF once routed (runs/route-11.rst). On ``route-13`` the same
 stages made 27 such swaps and stopped at +3.3 ps by the flow's extraction,
 short of their 10 ps margin, with no slower flavour left on the worst paths
-(runs/route-13.rst). Most of the trunk's wiring
+(runs/route-13.rst). On ``route-15`` they left hold at -0.8 ps at FF, ten
+``scan_out`` ports unbuffered and the skew at 82.7 ps at SS and 94.4 ps at
+FF, because split leaves hung on one wide net. The last routed ECO (``make
+eco-last``) moves such leaves to a nearer driver under the same gate,
+buffers every output port that meets logic and repairs hold to 5 ps by the
+flow's extraction (runs/route-15.rst). Most of the trunk's wiring
 below M5 came from trunk segments that the global router put on M6 inside
 the M6 supply groups, where the supply vias at every M5 strap take the free
 tracks; moving those guides out of the groups in the routed ECO raised the
@@ -720,24 +731,22 @@ Known limitations
      - a residual mean delay of 0.5 us leaks about -26.5 dB of a serving
        port into its frequency-cover partner
      - *Cimbalom-MUD interface*, FFT-side requirements
-   * - Release 1.0's Liberty models carry only the latest clock to output,
-       so a hold check at the top level with them is optimistic by the
-       amount the earliest path runs ahead. The head's views add an
-       earliest model for each corner, which no routed layout has been
-       checked with yet.
-     - earliest clock to output up to 30.3 ps below the latest at SS,
-       21.4 ps at TT and 16.1 ps at FF
-     - hand-off check of ``route-13``
+   * - The Liberty models are exact at the SDC load only. Their load
+       slope is ``write_timing_model``'s, whose tables read 3 to 5% later
+       than the layout's own timing at that load.
+     - at SS ``scan_out[1]`` 603.1 ps in the tool's model against 575.4 ps
+       in the layout; slope not measured on the routed layout
+     - hand-off views of ``route-15``
    * - SRAM timing rests on typical-only views with a 10% derate.
      - clock to output 218 ps (240 ps derated), setup and hold 50 ps
      - *Cimbalom-MUD specification*, Timing budget
    * - Cell count is close to the size limit, so any closure change to the
        RTL must stay under it.
-     - 144,019 logic cells of 150,000
-     - whole ``signoff`` run of ``route-13``
+     - 144,490 logic cells of 150,000
+     - whole ``signoff`` run of ``route-15``
    * - Sign-off drc draws only part of the layout.
      - passes on 173 of 864 windows
-     - whole ``signoff`` run of ``route-13``
+     - whole ``signoff`` run of ``route-15``
    * - The kit's RVT fast-corner Liberty has XOR, XNOR and half-adder arcs
        that the slow-corner file lacks, so a session with both corners can
        differ from one with a single corner on paths through those cells.
@@ -804,6 +813,38 @@ exactly only at a fixed count. The flow's own targets are:
 Status and history
 ------------------
 
+Release 1.0.1
+~~~~~~~~~~~~~
+
+Release 1.0.1 is the layout ``route-15`` of the RTL of ``4ad31bd``, whose
+ingress FIFO keeps every word taken across an FFT reset and whose reset
+pins both mask ``s_axis_tready`` at once. It was built stage by stage in
+the working checkout with release 1.0's flow and tree (``43b4434``), one
+change to the global route's legalization (``d90ce22``), and a new last
+routed ECO (``make eco-last``, ``8c2b82c``). Four port nets that the last
+routed ECO left under the ports' names were renamed on its routed database
+by ``flow/patches/route15_port_nets.tcl``, run at ``cf55028`` before the
+fill; the flow of ``cf55028`` and later names them right, so a layout built
+at the head does not need the patch (none has been built). The sign-off
+steps of ``make signoff`` (``tests/run_signoff.sh``) then ran at
+``cbc5b46``::
+
+    signoff (whole run, --record, ten jobs): SIGNOFF PASS cimbalom_mud: 28 passed;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    OPEN (pending): product_rules clocks_ss clocks_ff reports_selftest
+
+Its first views check failed on the tool's latest model and on the
+earliest model's reading of a bus's capacitance; ``0f78541`` mends both
+(runs/route-15.rst). The views of ``route-15`` then passed the check
+(23 of 23) and the self-test (67 cases); the views list of Release 1.0
+below holds for them, with 576 arcs in each model and an earliest model
+per corner. The manifest gives the commit they were written at and every
+checksum.
+
+The compliance report of the three product rules on this layout is
+doc/compliance.rst (padding and reserved tracks pass, the trunk share fails
+and is pending).
+
 Release 1.0
 ~~~~~~~~~~~
 
@@ -860,47 +901,49 @@ tracks pass, the trunk share fails and is pending).
 Targets in detail
 ~~~~~~~~~~~~~~~~~
 
-The README gives the targets against ``route-13``. This table holds the
+The README gives the targets against ``route-15``. This table holds the
 rest of each figure and the figures of earlier runs. Figures after global
 route use the router's parasitic estimate, and routed figures use
-extraction with the platform's rules. ``route-13``'s whole ``signoff`` run
-is the one of ``make signoff``, and the project's figures are those of the
-same run's own checks.
+extraction with the platform's rules. ``route-15``'s project figures are
+those of the own checks beside its whole ``signoff`` run.
 
 .. list-table::
    :header-rows: 1
 
    * - target
-     - more on ``route-13``
+     - more on ``route-15``
      - earlier runs
    * - setup at SS, sign-off (``slack``, both modes)
      - met
-     - ``route-11``: +7.1 ps
+     - ``route-13``: +6.1 ps; ``route-11``: +7.1 ps
    * - hold at SS, TT and FF, sign-off (``slack``, both modes)
      - met
-     - ``route-10``: -3.6 ps at FF on five endpoints
+     - ``route-13``: +4.9 ps at FF; ``route-10``: -3.6 ps at FF on five
+       endpoints
    * - setup, routed and extracted, flow's analysis (0 ps)
-     - -51.1 ps before the first ECO, +3.5 ps after 245 swaps to SLVT,
-       +6.1 ps after the routed ECO and the second swap ECO
-     -
+     - -12.1 ps before the first ECO, -3.4 ps after 166 swaps to SLVT,
+       +2.4 ps after the routed ECO's repair, +1.8 ps after the second swap
+       ECO and after the last routed ECO
+     - ``route-13``: -51.1 ps before the first ECO, +6.1 ps at the end
    * - slew at pins (``electrical``)
-     - no pin over at SS, TT or FF (worst 0.294 ns at SS); met
+     - no pin over at SS, TT or FF (worst 0.305 ns at SS); every output
+       port that meets logic buffered; met
      - ``route-10``: 146 pins at FF
    * - detailed route
-     - 0 violations after the routed ECO, 1,299,524 um of wire, no antenna
-       violation; sign-off ``routing`` and ``drc`` pass
+     - 0 violations after the last routed ECO, 1,316,505 um of wire, no
+       antenna violation; sign-off ``routing`` and ``drc`` pass
      -
    * - outline
      - sign-off ``goals`` pass
      -
    * - clock insertion delay at SS
-     - ``clk_core`` registers from 427.2 ps, mean 451.1 ps
-     - ``route-6``: 643.1 ps
+     - ``clk_core`` registers from 434.0 ps, mean 459.6 ps
+     - ``route-13``: 501.5 ps; ``route-6``: 643.1 ps
    * - clock skew, macros included
      - met
      - ``route-6``: 203.7 ps
    * - SRAM clocks ahead of their registers
-     - met at SS, 2.3 to 23.8 ps at FF
+     - met at SS, 1.3 to 22.3 ps at FF
      -
    * - port registers' clock from the mean (``clocks``)
      - met
@@ -909,13 +952,13 @@ same run's own checks.
      - no pin over; met
      - ``route-10``: 165.7 ps on 58 of 19,627 pins
    * - clock trunk on M5 to M7
-     - over 618 nets
-     - ``route-11``: 92.28%. Trial ``route-12``, the trunk's guides moved
+     - over 652 nets
+     - ``route-13``: 92.40%; ``route-11``: 92.28%. Trial ``route-12``, the trunk's guides moved
        out of the M6 supply bands: 94.74% of 14,645.7 um (routed ECO, no
        whole ``signoff`` run, flow of ``1049738`` with
        ``ECO_TRUNK_GUIDES=1``)
    * - hold cells
-     - SRAM inputs 4,831, scan inputs 2,472, functional 805
+     - SRAM inputs 4,625, scan inputs 2,602, functional 1,018
      - ``route-6``: 14,985
    * - one site of padding at scan flops, gates, 4+-input cells
      - every one with a site free on each side
@@ -927,20 +970,21 @@ same run's own checks.
      - met
      - ``route-6``: 3.45% and 1.91%
    * - idle against full-load power
-     - 7.69 of 69.69 mW of standard cells at SS; SRAMs 32.9 mW, not counted
+     - 7.83 of 69.77 mW of standard cells at SS; SRAMs 32.9 mW, not counted
        (``make power-ratio``)
      -
    * - power at full load
      - sign-off ``power``
      -
    * - synthesized cells (logic, buffers and ties aside)
-     - 144,019 logic cells of 158,904 (sign-off ``size`` passes); the
+     - 144,490 logic cells of 159,465 (sign-off ``size`` passes); the
        specification (Size) gives 143,825 by unit, before the egress change
+       and the ingress reset repair
      -
    * - mutants caught
      - 93.3% (28 of 30), 90% (18 of 20); the four survivors proved
        unobservable (``make mutant-proofs``, six proofs in all, at
-       ``9762177``)
+       ``9762177``; the modules they copy have not changed since)
      -
    * - register comparison and gate-level runs of the final netlist
      - sign-off ``rtl`` and ``gatesim``
@@ -997,7 +1041,9 @@ Work closed
   (``tests/open_items.py``, its seven tests in CI). Since ``7089111`` the
   whole ``signoff`` run (``--record``) runs in the background beside the
   own checks;
-* release 1.0 on ``route-13`` (Release 1.0).
+* release 1.0 on ``route-13`` (Release 1.0), and release 1.0.1 on
+  ``route-15`` with the ingress reset repair and both clock-to-output
+  models (Release 1.0.1).
 
 The whole ``signoff`` run of ``route-13`` (``--record``, ten jobs,
 73 minutes, as long as its ir check) passed design, size, bench,
@@ -1015,29 +1061,30 @@ whole runs of ``route-11`` passed lock as well.
 Open points
 ~~~~~~~~~~~
 
-* the layout of the repaired ingress RTL, ``route-15`` (runs/route-15.rst),
-  has been built through the routed ECO's repair with release 1.0's flow;
-  its routed ECO's route, second swap ECO, GDS, whole ``signoff`` run, own
-  checks and hand-off views (with the earliest models) are still to run,
-  so release 1.0 stays current;
+* release 1.0.1 was built stage by stage and not by one ``make signoff``
+  from a clean checkout, and its last routed ECO's database needed a name
+  patch that the head's flow makes unnecessary; a layout of the head from
+  a clean checkout has not been built;
 * the fourth attempt at the insertion delay and the trunk share is the
   equal-length core clock distribution of ``flow/distribution``, built with
   ``CLOCK_DISTRIBUTION=1`` (specification, Clocks; runs ``grt-14`` and
   ``route-14``, runs/route-14.rst). It is not released, and its figures
-  replace none of release 1.0's;
+  replace none of release 1.0.1's;
 * the detailed router peaks at 44 to 46.6 GB, because it keeps every
   finished worker of a batch of up to 1,024 until the batch ends (about
   32 MB a worker); neither the thread count nor the allocator changes that,
   and a coarser gcell grid for the router, which lowers it, makes the first
   iterations about 1.7 times as long and has not been tried on a full route
   (runs/route-14.rst, Router memory);
-* clock insertion delay at SS: 501.5 ps against 350 ps on ``route-13``,
-  missed after three attempts (the builder's tree in ``route-6``, units in
-  regions in ``grt-10``, the tree built to a budget in ``grt-10n``,
-  ``route-10``, ``route-11`` and ``route-13``). Every segment, from the
+* clock insertion delay at SS: 508.3 ps against 350 ps on ``route-15``
+  (501.5 ps on ``route-13``), missed after three attempts (the builder's
+  tree in ``route-6``, units in regions in ``grt-10``, the tree built to a
+  budget in ``grt-10n``, ``route-10``, ``route-11``, ``route-13`` and
+  ``route-15``). Every segment, from the
   south-edge pin through the feed, the lines to the gates and four levels,
   is over its share (specification, Clocks);
-* clock trunk on M5 to M7: 92.40% on ``route-13`` and 94.74% at best
+* clock trunk on M5 to M7: 91.76% on ``route-15``, 92.40% on
+  ``route-13`` and 94.74% at best
   against 95%, missed after three attempts: the builder's tree
   (``route-6``, 93.00%), the tree built to a budget (``route-10``, 92.49%;
   ``route-11``, 92.28%) and trial ``route-12`` (94.74% of 14,645.7 um,
@@ -1051,7 +1098,7 @@ Open points
   is left lies within 1 um of the trunk's 2,115 pins, and the rule misses
   by 38.6 um. Fewer, stronger trunk cells (fewer pins for the length) are
   the next step, a change of the tree stage. ``ECO_TRUNK_GUIDES`` is off by
-  default, and so in release 1.0, until a whole ``signoff`` run has passed
+  default, and so in releases 1.0 and 1.0.1, until a whole ``signoff`` run has passed
   on a layout made with it;
 * the tree's leaf clusters have no bound on their span at the tree stage;
   the routed ECO splits the wide ones afterwards, which cleared the clock
@@ -1059,16 +1106,18 @@ Open points
 * the routed ECO's detailed route can stop on a pin without access
   (DRT-1231): twice on ``route-11`` and three times on ``route-12``, each
   stop costing 18 to 64 minutes before the scripted retry (up to six tries,
-  ``ECO_ROUTE_TRIES``); on ``route-13`` it ran through in one try. The
+  ``ECO_ROUTE_TRIES``); on ``route-13`` and in both routed ECOs of
+  ``route-15`` it ran through in one try. The
   stopped pins are on or beside nets that the ECO rebuilt (a split clock
   leaf, the split scan-enable tree); the router's pin access reports no pin
   without an access point before the route, and no way to foresee or avoid
   the stops has been found. The route peaked at 45.3 GB at six threads,
   close to the machine's 47 GB;
-* the second swap ECO's hold margin of 10 ps is not reached on
-  ``route-13``: it stopped at +3.3 ps by the flow's extraction when no cell
-  on the worst hold paths had a slower flavour left; sign-off reads +4.9 ps
-  at FF on a scan path between two estimate-writer registers;
+* the second swap ECO's hold margin of 10 ps is not reached: it stopped at
+  +3.3 ps by the flow's extraction on ``route-13`` and at -0.8 ps on
+  ``route-15`` when no cell on the worst hold paths had a slower flavour
+  left. On ``route-15`` the last routed ECO's hold buffers took it to
+  +5.2 ps by the flow's extraction, and sign-off reads +2.1 ps at FF;
 * the flow's global-route estimate read setup 13.5 ps better than the
   extracted route of ``route-10`` (-30.0 against -43.5 ps): the tree's
   balance cells on the detector's launching branches cost its deep paths
@@ -1097,7 +1146,7 @@ Cells at the first synthesis of the full design were 130,811 with two lanes,
 against the 50,000 estimated before design. The locked configuration's entry
 of 100,000 cells is a ceiling, twice the requirements' estimate, and the
 sign-off size check allows 1.5 times it, 150,000 logic cells. The design
-holds 144,019 (sign-off ``size`` of ``route-13``), so any change to the RTL
+holds 144,490 (sign-off ``size`` of ``route-15``), so any change to the RTL
 must keep under that bar; the specification (Size) gives the count by unit.
 One lane would save about 21,000 cells but take about 53,000 cycles for the
 carrier, over the 30,000 budget, so ``LANES`` stays at 2.

@@ -670,12 +670,14 @@ budgets in every mode and their registers are held to the mean arrival of
 the port registers, most of which are the egress output stage. A
 synchronizer's first stage is always followed in its chain by its own second
 stage, so it feeds no other flop and never ends a chain. The chains hold
-1,325 or 1,326 flops on ``clk_core`` and 531 or 532 on ``clk_fft``.
+1,325 or 1,326 flops on ``clk_core`` and 528 or 529 on ``clk_fft``.
 
-``s_axis_tready`` is masked by the FFT reset synchronizer's output without the
-test bypass (``reset_functional``). The stage is set asynchronously by the
-pin, so ``s_axis_tready`` still falls at once on an FFT reset in both modes,
-and in ``shift`` the port has no combinational path from ``fft_rst_n``.
+``s_axis_tready`` is masked by the output without the test bypass
+(``reset_functional``) of two synchronizers on ``clk_fft``, the FFT reset's
+and the core reset's (``u_core_reset_fft_sync``). Each stage is set
+asynchronously by its pin, so ``s_axis_tready`` still falls at once on
+either reset in both modes, and in ``shift`` the port has no combinational
+path from ``fft_rst_n`` or ``core_rst_n``.
 
 Size
 ----

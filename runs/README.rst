@@ -337,16 +337,17 @@ views and are estimates.
      - 0 violations
      - 22,509 (sign-off)
    * - ``route-15``
-     - ``43b4434`` flow, ``4ad31bd`` RTL
-     - the repaired ingress resets with release 1.0's flow: detailed route,
-       first swap ECO and the routed ECO's repair; its route, the second
-       swap ECO, the GDS and the sign-off runs are still to run
-     - +2.4 (flow's extraction, after the routed ECO's repair)
+     - ``43b4434`` flow to the detailed route, ``cf55028`` for the last
+       routed ECO, ``4ad31bd`` RTL; sign-off at ``cbc5b46``
+     - release 1.0.1: the repaired ingress resets with release 1.0's flow,
+       the ECOs, the last routed ECO, fill, GDS, the whole ``signoff`` run
+       (SIGNOFF PASS) and the own checks (open only on pending rows)
+     - +1.8 (sign-off, SS)
      - 0
-     - +10.0 (flow's extraction, after the routed ECO's repair)
+     - +2.1 at FF (sign-off)
      - none
-     - 0 violations (detailed route)
-     - not read
+     - 0 violations
+     - 22,606 (sign-off)
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,

@@ -252,39 +252,96 @@ brought to the same names by ``flow/patches/route15_port_nets.tcl``
 (names only, no wire touched; four nets), and ``make signoff`` ran again
 from the fill.
 
-Sign-off of the last ECO's layout (partial)
--------------------------------------------
+Sign-off of the last ECO's layout
+---------------------------------
 
-``make signoff`` from the fill, at ``cf55028`` (the patched database).
-At the time of this record (08:31 UTC) the sign-off command had passed
-lock, design, size, bench, coverage, structure, placement, equiv,
-mutants, lvs, grid, gatesim (24 of 24), rtl, electrical (13 of 13, the
-port buffers included), parasitics, slack (42 of 42) and corners; its
-drop analysis was still running, so the whole run has no verdict yet; its power check passed later (4 of 4).
-The worst slacks in its timing reports (``func``; ``shift`` is the same
-for hold)::
+``make signoff`` ran from the fill at ``cf55028`` (the patched database)
+and was stopped at a landing during the drop analysis. In the next session
+the fill, final report and GDS were kept and ``tests/run_signoff.sh``
+(``RUN_NAME=route-15``, the steps of ``make signoff`` after GDS) ran again
+at ``cbc5b46``, which differs from ``cf55028`` in documents and one RTL
+comment. The whole ``signoff`` run (``--record``, ten jobs, 83 min)::
 
-    setup SS +1.8 ps; hold FF +2.1 ps, TT +14.6 ps, SS +13.1 ps
+    SIGNOFF PASS cimbalom_mud: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The project's own checks so far: feed points (unchanged), four-state,
-scan shift through all 16 chains and its self-test, threshold-voltage
-share, and open only on their pending rows the product rules, the reports'
-self-test and both clock reports. The clock reports::
+    slack     setup SS +1.8 ps; hold FF +2.1 ps, TT +14.6 ps, SS +13.1 ps (func; shift the same for hold)
+    electrical 13 of 13: no pin over 0.32 ns (worst 0.305 ns at SS), 0 ports meet logic unbuffered
+    clocks    16 of 16: clock slew at the registers 43.1 ps, port registers 25.3 ps from the mean at SS
+    ir        drop 1.79% (11.3 mV) on VDD, 1.64% (10.3 mV) on VSS, both at u_coef/u_ram
+    power     172.5 mW (100.2 mW of it in the SRAMs from the configuration)
+    size      144,490 logic cells of 150,000; cell area 22,606 um^2
+    mutants   28 of 30 and 18 of 20 caught; gatesim 24 of 24; rtl 7 of 7; routing 0 violations
+
+The sign-off command's mutant run proved mutant 5 (the test enable of
+``g_lane[0].u_lane_gate`` inverted at its SE pin) equivalent, as the
+function checks of ``87eccf1`` had. The stopped run of the session before
+had listed it as a survivor, so its proof does not always finish in the
+time the command gives it. The other four survivors are the ones that
+``make mutant-proofs`` proves.
+
+The project's own checks in the same run::
+
+    PASS feed_points, four_state, scan (16 chains), scan_selftest, vt (SLVT 23.63% of 164,728 cells), power
+    OPEN product_rules, clocks_ss, clocks_ff, reports_selftest, each only on its pending rows
+    FAIL views, views_selftest
 
     PASS skew: clk_core at slow: 74.3 ps over 18571 sinks, limit 80 ps
     PASS skew: clk_core at fast: 61.2 ps over 18571 sinks, limit 80 ps
     PASS sram: clk_core at slow: largest SRAM clock lead 28.6 ps, limit 40 ps
     FAIL insertion: clk_core at slow: 508.3 ps, limit 350 ps          (pending)
     FAIL trunk: 91.76% of 14122.8 um on M5 to M7 over 652 nets, target 95%   (pending)
+    POWER PASS: idle standard-cell power is 11.23% of full load, limit 15%
 
 So the leaf moves brought the skew back to ``route-13``'s figures (74.3
 and 61.2 ps) and took 9.8 ps off the insertion (518.1 to 508.3 ps). The
-trunk share is 0.64 points under ``route-13``'s 92.40%. Not finished at
-this record: the sign-off command's drop analysis and its verdict, the
-idle-power check, the hand-off views with the earliest models and their
-self-test. Its mutant run listed survivor 5 (the test enable of
-``g_lane[0].u_lane_gate`` inverted at the gate's SE pin), which the
-function checks of ``87eccf1`` did not list; the mutants check passed.
+trunk share is 0.64 points under ``route-13``'s 92.40%. The SRAM clocks
+lead their registers by 7.4 to 28.6 ps at SS and 1.3 to 22.3 ps at FF;
+``clk_fft`` reads 269.6 ps of insertion and 18.0 ps of skew at SS. The
+hold cells are 8,245 (SRAM inputs 4,625, scan inputs 2,602, functional
+1,018; ``make report-hold-cells``).
+
+Hand-off views
+--------------
+
+The views check failed on two faults of the models, neither seen on a
+routed layout before, since release 1.0's check had no earliest model and
+read the latest one at the SDC load alone::
+
+    FAIL cimbalom_mud_func_ss.lib: 20 arcs beyond tolerance of the layout, worst scan_out[1]/core_clk/clock_to_output_max/rise: model 603.1 ps, layout 575.4 ps
+    FAIL cimbalom_mud_func_ss_early.lib: 2 arcs beyond tolerance of the layout, worst m_axis_tdata[0]/core_clk/clock_to_output_min/rise: model 576.4 ps, layout 567.0 ps
+
+* ``write_timing_model`` writes every clock to output 3 to 5% later than
+  the layout's own timing of the same session. Its path report for
+  ``scan_out[1]`` gives 575.4 ps; the model gives 603.1 ps at the same
+  load. A debug session wrote the model three times, after
+  ``unset_timing_derate``, with derates of 1.0 and with 1.05, and the
+  tables came out the same each time, while the timed arrival moved from
+  589.3 to 618.8 ps with the derate (``scan_out[8]``). So the tool's
+  model does not follow the timing that the layout is signed off with.
+  Release 1.0's check passed only because its tolerance (20 ps or 4%) was
+  read at the SDC load without the pin's own capacitance, where the two
+  errors partly cancelled (largest +21.8 ps on ``route-13``).
+* The earliest model is the latest one moved to the earliest arrival at
+  the SDC load plus the pin's own capacitance. The script that reads that
+  capacitance took a bus group's ``capacitance : 0`` line after the last
+  pin of ``m_axis_tdata`` as that pin's, so ``m_axis_tdata[0]`` was moved
+  at 8 fF instead of 11.6 fF.
+
+``0f78541`` moves the latest tables to the layout's latest arrivals in the
+same way as the earliest ones (the slope stays the tool's), takes bus
+groups out of the capacitance reading, and reads the latest model as a
+timer does, at the SDC load plus the pin's capacitance, to 1 ps. The views of ``route-15`` written at
+``0f78541`` pass the check (23 of 23)::
+
+    PASS cimbalom_mud_func_ss.lib: 430 pins, 576 arcs, 1149 values within tolerance of the layout (largest difference -0.0 ps on s_axis_tdata[67]/setup/fall), median clock to output 582.9 ps
+    PASS cimbalom_mud_func_ss_early.lib: OpenSTA times it as the minimum library beside the latest model: 550 earliest and 550 latest clocks to output as the tables give them (within 0.00 ps), the earliest up to 52.5 ps below the latest
+    PASS cimbalom_mud_func_tt_early.lib: ... the earliest up to 37.7 ps below the latest
+    PASS cimbalom_mud_func_ff_early.lib: ... the earliest up to 30.0 ps below the latest
+
+The check now holds the models to the layout at the SDC load only, where
+both are moved; the load slope stays the tool's and is not checked
+against the layout. The views self-test (``make views-selftest``) passed
+all 67 cases on them.
 
 Function checks of the RTL
 --------------------------
