@@ -412,7 +412,7 @@ if {$kind eq "lib"} {
 }
 
 # LATEST AND EARLIEST MODELS
-# write_timing_model's clock to output ran 4 to 5% above the layout's own
+# write_timing_model's clock to output ran 3 to 5% above the layout's own
 # timing on route-15 (scan_out[1] at SS: 603.1 against 575.4 ps), and no
 # derate setting moved it. So each clock-to-output table keeps the written
 # slope and is moved to the layout's latest arrival, and a copy to its
