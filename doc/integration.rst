@@ -838,8 +838,8 @@ earliest model's reading of a bus's capacitance; ``0f78541`` mends both
 (runs/route-15.rst). The views of ``route-15`` then passed the check
 (23 of 23) and the self-test (67 cases); the views list of Release 1.0
 below holds for them, with 576 arcs in each model and an earliest model
-per corner. The manifest gives the commit they were written at and every
-checksum.
+per corner. They were written at ``831dcc5`` with a clean tree, and the
+checksums are in runs/route-15.rst.
 
 The compliance report of the three product rules on this layout is
 doc/compliance.rst (padding and reserved tracks pass, the trunk share fails

@@ -127,7 +127,7 @@ Repair (``flow/eco_route.tcl``)::
     [INFO FLW-1005] 5173 nets changed, 4551 wires removed.
 
 Routed ECO's route and the second swap ECO
------------------------------------------
+------------------------------------------
 
 The routed ECO's route ran in one try (no DRT-1231 stop), six threads::
 
@@ -342,6 +342,27 @@ The check now holds the models to the layout at the SDC load only, where
 both are moved; the load slope stays the tool's and is not checked
 against the layout. The views self-test (``make views-selftest``) passed
 all 67 cases on them.
+
+The hand-off views were written again at ``831dcc5`` with a clean tree
+(``make handoff VIEW_RUN=route-15``, 23 of 23 checks passed), and the
+self-test ran on them. From the manifest (size in bytes, SHA-256)::
+
+    cimbalom_mud.gds               270482030  7457c9d02b6e9262f15e289192f06ebcb0cd206348e7386aae6ba3e7ac231fa9
+    cimbalom_mud.lef                  201090  3a54c4c206c19e3928c601b6622ab42ab3caec15f2c6494d0a3a65848df45eb2
+    cimbalom_mud.odb               338972722  65fbc01228164d23add43d8f1640488f99547c8104eb9586e6c855dc9b1d5167
+    cimbalom_mud.v                  36871312  12fdd90e5cf57008a04f82e4d0db4562d8e175c483ff924381fc0d5b9340733b
+    cimbalom_mud_pg.v               61187796  643ea156990f4bb46f552738d08e3cc9dace6bdc01b3bdc492c6a51958d407d0
+    cimbalom_mud_ss.spef           297173682  5deaf9c2f1b0e9b3a0e327c13c327a0e008188aea8bb88665ff05667cce03dc7 (also _tt, _ff)
+    cimbalom_mud_func.sdc             217371  48b8d9506b300fcf78ff3d9dbec91a05d7e8ffb80b4d8c4e449c3fbcd0b0fad4
+    cimbalom_mud_shift.sdc            206600  2d8f4fa23dd44b407167abcb6cd8bd0aed84b34b69a9b52bde489ce56ffa6b69
+    cimbalom_mud_func_ss.lib          390184  4fc1d40d96ee916531b3d9a159a72802bffa0cb7c93bb93a342eaa41f612c730
+    cimbalom_mud_func_ss_early.lib    390190  e06ed14c71cb6986923d1892c53924130f56161c05d39bb4f2485acbca6e631d
+    cimbalom_mud_func_tt.lib          389543  c2d2d79ee481fe84cf394bbf14e8311a33bf1a6143d7bb9560f0a345711235a8
+    cimbalom_mud_func_tt_early.lib    389549  0b8402e124606af097c64380b7a7651eb917113057070de4d9ee9d82be41e178
+    cimbalom_mud_func_ff.lib          389145  acdcbf31fea83af5f9dec93ca66d2c6b2e0a0517aeecacbcbbe94a6ac398c279
+    cimbalom_mud_func_ff_early.lib    389151  047db6c1554e9c8b22c2ccfd00bd02801d09a88c54d5268f94846818dd5148bc
+
+The database's SHA-256 is the one the compliance report names.
 
 Function checks of the RTL
 --------------------------
