@@ -650,8 +650,9 @@ and 1.64% on VSS. Hold at FF has 2.1 ps to spare; flat timing of a top with
 the block's netlist and parasitics can read hold a few ps worse than the
 block alone, so the chip's own flat analysis, not the Liberty model, should
 judge hold at the block's inputs and inside it. The project's own checks in
-the same run were open only on their pending rows, so release 1.0.1 is not
-signed off. The first two
+the same run were open on their pending rows, and the views and their
+self-test, which failed there, passed once the model writing was mended
+(Release 1.0.1), so release 1.0.1 is not signed off. The first two
 items below are the requirements' targets that stay missed, and the others
 are test figures under their bars.
 
@@ -832,6 +833,7 @@ steps of ``make signoff`` (``tests/run_signoff.sh``) then ran at
     signoff (whole run, --record, ten jobs): SIGNOFF PASS cimbalom_mud: 28 passed;
       not applicable: frozen, antenna, rebuilt, levels, faults, record
     OPEN (pending): product_rules clocks_ss clocks_ff reports_selftest
+    FAIL: views views_selftest (passed once mended, below)
 
 Its first views check failed on the tool's latest model and on the
 earliest model's reading of a bus's capacitance; ``0f78541`` mends both

@@ -341,7 +341,8 @@ views and are estimates.
        routed ECO, ``4ad31bd`` RTL; sign-off at ``cbc5b46``
      - release 1.0.1: the repaired ingress resets with release 1.0's flow,
        the ECOs, the last routed ECO, fill, GDS, the whole ``signoff`` run
-       (SIGNOFF PASS) and the own checks (open only on pending rows)
+       (SIGNOFF PASS) and the own checks (open on pending rows; views
+       and their self-test passed after ``0f78541``)
      - +1.8 (sign-off, SS)
      - 0
      - +2.1 at FF (sign-off)
