@@ -35,7 +35,7 @@ ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ORFS_ROUTE = @test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install libjemalloc2 or set ROUTE_MALLOC"; exit 1; }; \
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS)
 
-.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route eco-final eco-last feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells report-trunk-layers plot-placement compliance-report compliance-report-selftest power-ratio power-selftest handoff handoff-check views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route eco-final eco-last feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells report-trunk-layers plot-placement stage-gds metal-rules metal-rules-selftest compliance-report compliance-report-selftest power-ratio power-selftest handoff handoff-check views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -224,6 +224,28 @@ plot-placement:
 		openroad -threads 2 -no_splash -exit flow/dump_placement.tcl
 	QT_QPA_PLATFORM=offscreen $(or $(PYTHON_EXE),python3) flow/plot_placement.py \
 		build/pictures/$(REPORT_STAGE).txt $(PLOT_PNG) --title "cimbalom_mud $(REPORT_STAGE)"
+
+# Metal rules over the whole die that the sign-off deck reads in windows or
+# passes (flow/metal_rules.py), and their self-test on drawn layouts
+METAL_GDS ?= $(RESULTS)/6_final.gds
+metal-rules: platform
+	$(or $(PYTHON_EXE),python3) flow/metal_rules.py $(METAL_GDS) --macro-lef $(PLATFORM_COPY)/lef/fakeram*.lef
+
+metal-rules-selftest:
+	$(or $(PYTHON_EXE),python3) tests/physical/metal_rules_selftest.py build/metal-rules-selftest
+
+# GDS of a stage's database before the final stage, streamed by the flow's
+# own GDS step in the variant stage-gds: for the metal rules (make
+# metal-rules METAL_GDS=...) and the sign-off deck while the chain goes on.
+GDS_STAGE ?= 5_route
+STAGE_GDS_RESULTS := $(WORK_HOME)/results/asap7/cimbalom_mud/stage-gds
+stage-gds: platform
+	mkdir -p $(STAGE_GDS_RESULTS) $(WORK_HOME)/logs/asap7/cimbalom_mud/stage-gds
+	cp $(RESULTS)/$(GDS_STAGE).odb $(STAGE_GDS_RESULTS)/6_final.odb
+	STAGE_DB=$(STAGE_GDS_RESULTS)/6_final.odb STAGE_DEF=$(STAGE_GDS_RESULTS)/6_final.def \
+		openroad -no_splash -exit -threads 2 flow/write_def.tcl
+	$(ORFS) FLOW_VARIANT=stage-gds do-gds
+	@echo "stage-gds: $(STAGE_GDS_RESULTS)/6_final.gds from $(GDS_STAGE).odb"
 
 # Product-rule compliance report, committed as doc/compliance.rst
 RUN_NAME ?=

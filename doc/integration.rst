@@ -147,14 +147,16 @@ Pin map of ``route-10``, by edge:
      - 34
      - x 164.124 to 235.068 um
      - 2.16 um (2.112 um at 7 steps), on M5 tracks
-     - 0.048 x 0.288 um
+     - 0.048 x 0.288 um (breaks M4.W.3); 0.048 x 0.264 um in the flow
+       of the head
    * - south
      - M4
      - ``core_clk``, ``core_rst_n``
      - 2
      - x 181.308 um (``core_clk``) and 217.884 um (``core_rst_n``)
      - 36.576 um
-     - 0.048 x 0.288 um
+     - 0.048 x 0.288 um (breaks M4.W.3); 0.048 x 0.216 um in the flow
+       of the head
 
 The west pins are held to the middle half of the west edge (y 66.42 to
 199.26 um) and the east pins to the east edge. Within those, the pin placer
@@ -162,8 +164,15 @@ chooses each position and interleaves the bits, so every run can move them
 and the abstract of the delivered run is the reference for every pin.
 ``route-10`` uses the same west span as ``route-6`` with the bits in another
 order, and its east, north and south pins lie elsewhere. The north and south
-pins are spread over the lane column. Each reaches 0.288 um into the die,
-because a square pin on the edge leaves the router no legal via.
+pins are spread over the lane column. Each reaches into the die, because a
+square pin on the edge leaves the router no legal via. In ``route-10`` to
+``route-15`` each reaches 0.288 um, and its 288 nm sides are an even
+multiple of M4's 24 nm minimum width, which the kit's rule M4.W.3 forbids.
+The flow of the head draws them 0.216 um deep on the south edge (9 x 24 nm,
+five whole M4 tracks) and 0.264 um on the north edge (11 x 24 nm, five
+tracks), where any M4 wire that joins a pin on a track leaves odd
+multiples above and below it (``flow/pins.tcl``). No layout with these
+pins has reached the final stage yet.
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver. The loads are 4 fF
 on ``s_axis_``, because the FFT abuts the block, and 8 fF on every other

@@ -41,6 +41,9 @@ step open_items python3 -m pytest -q tests/open_items_test
 # FOUR-STATE RESET CHECK AND ITS SELF-TEST
 step four_state bash tests/four_state/run.sh
 
+# SELF-TEST OF THE FULL-DIE METAL RULES (flow/metal_rules.py) ON DRAWN LAYOUTS
+step metal_rules_selftest make --no-print-directory metal-rules-selftest
+
 # FUNCTION
 step signoff_function signoff_step "$OUT/signoff_function" --only lock,design,bench,coverage,mutants
 

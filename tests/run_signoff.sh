@@ -85,6 +85,8 @@ step product_rules make --no-print-directory report-product-rules
 step clocks_ss make --no-print-directory report-clocks REPORT_CORNER=slow
 step clocks_ff make --no-print-directory report-clocks REPORT_CORNER=fast
 step vt make --no-print-directory report-vt
+step metal_rules make --no-print-directory metal-rules
+step metal_rules_selftest make --no-print-directory metal-rules-selftest
 step reports_selftest make --no-print-directory report-selftest
 step power make --no-print-directory power-ratio
 step power_selftest make --no-print-directory power-selftest
