@@ -30,6 +30,9 @@ Manual, M2-M3 and M4-M7 design rules), measured over the whole die:
   abutment); every gap with an edge of the block's own drawing (wires, vias,
   pins and grid) is judged.
 
+Each layer is read with its pin shapes (datatype 251 in the flow's GDS),
+since a pin is metal.
+
 Each rule prints PASS or FAIL with its figures and the first places (um).
 The exit status is 1 when any rule fails or cannot be measured: an
 unreadable GDS, a missing top cell, or a checked layer with no shapes.
@@ -48,6 +51,9 @@ WIDTH_LAYERS = {
     "M7": (70, "vertical", 32, 640),
 }
 SPACING_LAYERS = {"M2": 20, "M3": 30}
+# Each layer's drawing and its pin shapes (the flow streams pins apart, as
+# datatype 251); both are metal.
+DATATYPES = (0, 251)
 LONG_EDGE = 36  # nm: over this an edge is long
 SHORT_EDGE = 24  # nm: under this an edge is short
 CLASSES = (  # name, rule, required gap in nm
@@ -103,16 +109,20 @@ class Die:
         self.macros = macros.merged()
 
     def region(self, number, cells=None, exclude=None):
-        index = self.layout.find_layer(number, 0)
-        if index is None:
-            return db.Region()
-        shapes = self.top.begin_shapes_rec(index)
-        if cells:
-            shapes.unselect_all_cells()
-            shapes.select_cells(cells)
-        if exclude:
-            shapes.unselect_cells(exclude)
-        return db.Region(shapes)
+        """Drawn metal and pin shapes of a layer, as one region."""
+        region = db.Region()
+        for datatype in DATATYPES:
+            index = self.layout.find_layer(number, datatype)
+            if index is None:
+                continue
+            shapes = self.top.begin_shapes_rec(index)
+            if cells:
+                shapes.unselect_all_cells()
+                shapes.select_cells(cells)
+            if exclude:
+                shapes.unselect_cells(exclude)
+            region += db.Region(shapes)
+        return region
 
 
 def cross_width(region, direction, unit, largest):
@@ -231,7 +241,7 @@ def main(argv):
         item = f"{name}.S"
         region = die.region(SPACING_LAYERS[name])
         if region.is_empty():
-            print(f"FAIL {item}: no {name} shapes (layer {SPACING_LAYERS[name]}/0) to measure")
+            print(f"FAIL {item}: no {name} shapes (layer {SPACING_LAYERS[name]}/0 or /251) to measure")
             failed += 1
             continue
         kit_edges = {key(edge) for edge in die.region(SPACING_LAYERS[name], cells=KIT_CELLS).merged().edges().each()}
@@ -266,7 +276,7 @@ def main(argv):
         item = f"{name}.W.3"
         region = die.region(number)
         if region.is_empty():
-            print(f"FAIL {item}: no {name} shapes (layer {number}/0) to measure")
+            print(f"FAIL {item}: no {name} shapes (layer {number}/0 or /251) to measure")
             failed += 1
             continue
         unit = to_dbu(unit_nm, dbu)

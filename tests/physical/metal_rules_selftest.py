@@ -25,9 +25,9 @@ def nm(value):
     return round(value / 1000 / DBU)
 
 
-def box(cell, layout, layer, x0, y0, x1, y1):
+def box(cell, layout, layer, x0, y0, x1, y1, datatype=0):
     """A box in nm."""
-    cell.shapes(layout.layer(LAYERS[layer], 0)).insert(db.Box(nm(x0), nm(y0), nm(x1), nm(y1)))
+    cell.shapes(layout.layer(LAYERS[layer], datatype)).insert(db.Box(nm(x0), nm(y0), nm(x1), nm(y1)))
 
 
 def clean(cell, layout, skip=()):
@@ -59,6 +59,11 @@ def clean(cell, layout, skip=()):
 
 def m4_even_pin(cell, layout):
     box(cell, layout, "M4", 0, 0, 48, 288)
+
+
+def m4_even_pin_shape(cell, layout):
+    # a pin streamed as a pin shape (datatype 251) is metal too
+    box(cell, layout, "M4", 0, 0, 48, 288, datatype=251)
 
 
 def m4_even_join(cell, layout):
@@ -136,6 +141,7 @@ CASES = [
     # name, drawing, items that must fail
     ("clean", None, []),
     ("m4_even_pin", m4_even_pin, ["M4.W.3"]),
+    ("m4_even_pin_shape", m4_even_pin_shape, ["M4.W.3"]),
     ("m4_even_join", m4_even_join, ["M4.W.3"]),
     ("m5_double", m5_double, ["M5.W.3"]),
     ("m6_double", m6_double, ["M6.W.3"]),
