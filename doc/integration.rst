@@ -754,9 +754,16 @@ Known limitations
        RTL must stay under it.
      - 144,490 logic cells of 150,000
      - whole ``signoff`` run of ``route-15``
-   * - Sign-off drc draws only part of the layout.
-     - passes on 173 of 864 windows
-     - whole ``signoff`` run of ``route-15``
+   * - Sign-off drc draws only part of the layout, and its deck's M2 and
+       M3 spacing rules judge no gap between an edge up to 36 nm long and a
+       longer one (pending row ``cimbalom_mud:drc:deck``, a ``tool:`` row).
+       The project's metal check (``make metal-rules``) reads the whole die
+       for the M2 and M3 spacing by edge length and the M4 to M7 cross
+       width (M4.W.3 to M7.W.3); every other rule of the deck is read in
+       the drawn windows only.
+     - passes on 173 of 864 windows of ``route-15``, whose 36 north and
+       south pins, 0.288 um deep on M4, break M4.W.3 outside them
+     - whole ``signoff`` run of ``route-15``; ``flow/pins.tcl``
    * - The kit's RVT fast-corner Liberty has XOR, XNOR and half-adder arcs
        that the slow-corner file lacks, so a session with both corners can
        differ from one with a single corner on paths through those cells.
@@ -815,6 +822,13 @@ exactly only at a fixed count. The flow's own targets are:
        manifest, their check against the database and its self-test
    * - ``make scan-sim``, ``power-ratio``
      - scan shift and idle power of the final layout
+   * - ``make metal-rules``, ``metal-rules-selftest``
+     - the whole die's M2 and M3 spacing by edge length and M4 to M7 cross
+       width on the final GDS (``METAL_GDS`` for another), and the check's
+       self-test on drawn layouts
+   * - ``make stage-gds GDS_STAGE=...``
+     - a GDS of an earlier stage's database (``5_route``, say), streamed by
+       the flow's own GDS step in the results folder ``stage-gds``
    * - ``make feed-points``
      - regenerates ``signoff/cimbalom_mud.sources.toml`` from a database
    * - ``python3 tests/gen_cases.py``
@@ -855,6 +869,14 @@ checksums are in runs/route-15.rst.
 The compliance report of the three product rules on this layout is
 doc/compliance.rst (padding and reserved tracks pass, the trunk share fails
 and is pending).
+
+Its GDS breaks the kit's rule M4.W.3 at its 36 north and south pins: each
+is an M4 rectangle 0.048 x 0.288 um (flow of ``43b4434``), and 288 nm is an
+even multiple of M4's 24 nm minimum width. The whole sign-off run passed
+drc on 173 of the die's 864 windows, none of which held those pins. The
+flow of the head draws them 0.264 um deep on the north edge and 0.216 um on
+the south edge, and the project's metal check reads the whole die; no
+layout of the head has reached GDS yet (Layout of the head, below).
 
 Release 1.0
 ~~~~~~~~~~~
@@ -942,7 +964,9 @@ those of the own checks beside its whole ``signoff`` run.
      - ``route-10``: 146 pins at FF
    * - detailed route
      - 0 violations after the last routed ECO, 1,316,505 um of wire, no
-       antenna violation; sign-off ``routing`` and ``drc`` pass
+       antenna violation; sign-off ``routing`` and ``drc`` pass, drc on
+       173 of the die's 864 windows; the 36 north and south pins break
+       M4.W.3 outside them (Release 1.0.1)
      -
    * - outline
      - sign-off ``goals`` pass
