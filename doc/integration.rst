@@ -878,6 +878,24 @@ flow of the head draws them 0.264 um deep on the north edge and 0.216 um on
 the south edge, and the project's metal check reads the whole die; no
 layout of the head has reached GDS yet (Layout of the head, below).
 
+Layout of the head (``route-16``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``route-16`` is the head's flow, whose only layout change from
+``route-15`` is the depth of the north and south pins, on the RTL of
+``4ad31bd``, built by ``make finish`` from an empty ``build/`` folder at
+eight threads (runs/route-16.rst). It has reached the detailed route and
+the fill: 0 routing violations after five iterations, 1,317,068 um of
+wire. The project's metal check on its GDS passes every rule over the
+whole die, and the sign-off drc with the windows of seed 13, which put
+M4.W.3 on 32 markers of the old pins in a copy of the placed database,
+passes on it (3 of 3 items). Its timing ECOs, last routed ECO, final stage, whole
+``signoff`` run and own checks have not run, so it is not a release, and
+release 1.0.1 stays the hand-off. At global route it read -34.8 ps of
+setup after repair (``route-15``: -21.6 ps); the ECOs of ``make finish``
+took ``route-15`` from -12.1 ps after its detailed route to +1.8 ps at
+sign-off.
+
 Release 1.0
 ~~~~~~~~~~~
 

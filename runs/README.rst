@@ -349,6 +349,18 @@ views and are estimates.
      - none
      - 0 violations
      - 22,606 (sign-off)
+   * - ``route-16``
+     - ``e998183`` flow (pins of ``flow/pins.tcl``), ``4ad31bd`` RTL;
+       metal check ``7bdd65c``
+     - the head's flow with M4 pins of 0.264 and 0.216 um, built by ``make
+       finish`` from an empty folder to the detailed route and fill; the
+       whole-die metal check and the sign-off drc (seed 13) on its GDS
+     - -34.8 (global route, after repair)
+     - -0.45 (global route)
+     - +10.0 (global route, after repair)
+     - none
+     - 0 violations (detailed route); metal check PASS
+     - not recorded
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
 cts-1, place-4, cts-2), route-1.rst (grt-1, route-1, grt-2, route-2,
@@ -356,6 +368,6 @@ route-3), cts-3.rst (place-5, cts-3, grt-3 and the tree trials),
 route-4.rst, route-5.rst (place-6 to route-5), ir-1.rst (grid trial),
 route-6.rst (place-7 to route-6), cts-6.rst (tree trial), ir-2.rst (cause
 of the drop of route-6), place-8.rst (place-8 to grt-10), cts-8.rst (tree
-trials and grt-10n), route-10.rst, route-11.rst, route-12.rst, route-13.rst, route-14.rst, route-15.rst and mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
+trials and grt-10n), route-10.rst, route-11.rst, route-12.rst, route-13.rst, route-14.rst, route-15.rst, route-16.rst and mutants-1.rst. Runs place-3 and later give WNS after repair in the flow's
 own mode (both test inputs free); grt-2 timing uses global-route
 estimates.

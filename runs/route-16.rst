@@ -99,3 +99,64 @@ Global route (37.7 min, peak 5.9 GB): no overflow (24.47% of the routing
 resources used), 1,600,239 um of global wire, setup -34.8 ps (TNS
 -0.45 ns) after repair with the global-route estimate (``route-15``:
 -21.6 ps), and 595 hold buffers.
+
+Detailed route
+--------------
+
+Eight threads, with ``jemalloc``; 1 h 46 min, peak 45.4 GiB resident (the
+log's 47,620,296 KB)::
+
+    iteration 0: 57,762 violations
+    iteration 1: 10,069
+    iteration 2:  7,788
+    iteration 3:    423
+    iteration 4:      6
+    iteration 5:      0
+
+1,317,068 um of wire and 1,799,327 vias. The fill stage followed
+(``5_3_fillcell.odb``, SHA-1 ``0b9cdcd9b71a``).
+
+Metal check on the routed layout
+--------------------------------
+
+``make stage-gds GDS_STAGE=5_3_fillcell`` streamed the routed and filled
+database (GDS SHA-1 ``4368eec684a7``), and ``make metal-rules
+METAL_GDS=build/flow/results/asap7/cimbalom_mud/stage-gds/6_final.gds``
+read the whole die in 91 s::
+
+    PASS M2.S: every measured gap meets its edge-length spacing
+      (676,419 facing gaps under 31 nm, none with an edge of 36 nm or less)
+    PASS M3.S: every measured gap meets its edge-length spacing
+      M3.S.2 long-short: 13847 gaps measured, smallest 25.0 nm, 0 under 25 nm
+    PASS M4.W.3: no vertical width of M4 up to 480 nm is an even multiple of 24 nm (139626 polygons);
+      10680 polygons inside SRAM outlines not judged (32040 even widths there)
+    PASS M5.W.3 (19510 polygons), M6.W.3 (7160), M7.W.3 (2140)
+    metal_rules: PASS, 0 rules failed
+
+The count of M2 gaps under 31 nm comes from a KLayout session on the same
+GDS (``Region.space_check`` at 31 nm, projection, whole edges), since the
+check prints only the gaps that a rule could break. Every short-edge gap
+on M3 is an end of line facing a longer edge at 25 nm or more, the
+router's end-of-line spacing in the technology LEF.
+
+Sign-off drc on the routed layout
+---------------------------------
+
+The same copy of the configuration, on the routed and filled GDS, with the
+windows of seed 13 (``--only drc --seed 13 -j 4``, 37.5 min)::
+
+    PASS  drc          3 of 3 items passed, 2249 s
+          note: black boxes with no layout, taken as their LEF pins: fakeram7_128x64, fakeram7_256x256, fakeram_256x128
+          note: the deck ran on 173 of the die's 864 windows; --seed draws others
+          note: 78642 markers lie in 14 rules that stock blocks break too, and are not judged
+          note: nothing fails under the pending row cimbalom_mud:drc:deck in signoff 1.6d: remove
+            the row if its fault is mended
+
+Not run
+-------
+
+``make finish`` went on into the first swap ECO when this record was
+written. The ECOs, the last routed ECO, the final stage and GDS, the whole
+``signoff`` run, the project's own checks on the final layout (the metal
+check among them) and the hand-off views have not run on ``route-16``, so
+its timing, clocks, power and views are not known and it is not a release.
