@@ -885,7 +885,7 @@ Layout of the head (``route-16``)
 ``route-15`` is the depth of the north and south pins, on the RTL of
 ``4ad31bd``, built by ``make finish`` from an empty ``build/`` folder at
 eight threads (runs/route-16.rst). It has reached the detailed route and
-the fill: 0 routing violations after five iterations, 1,317,068 um of
+the fill: 0 routing violations after six iterations, 1,317,068 um of
 wire. The project's metal check on its GDS passes every rule over the
 whole die, and the sign-off drc with the windows of seed 13, which put
 M4.W.3 on 32 markers of the old pins in a copy of the placed database,
