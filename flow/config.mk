@@ -133,6 +133,11 @@ export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_NEIGHBOUR_UM = 1.0
 export ECO_SPLIT_LOADS = 24
 export ECO_SPLIT_BUFFER = BUFx6f_ASAP7_75t_SL
+# The last routed ECO's repeaters on long wires of failing setup paths
+# (flow/eco_route.tcl): a wire longer than ECO_REPEAT_UM between a driver
+# and its next cell on such a path gets one at the driver.
+export ECO_REPEAT_UM = 30
+export ECO_REPEAT_BUFFER = BUFx4f_ASAP7_75t_SL
 # Clock edge at the registers above which a leaf is split, in ps at SS, 10 ps
 # under sign-off's 60 ps at TT: on route-10 the clock edges at TT were within
 # 3% of those at SS, since the leaves' wires set them

@@ -490,10 +490,84 @@ if {$step eq "repair"} {
       -skip_buffer_removal -repair_tns 100
     eco_figures "After setup repair"
   }
-  # In the last routed ECO, setup is repaired only when the leaf moves
-  # leave a setup miss.
+  # In the last routed ECO, setup is repaired only when a setup miss is
+  # left. On the routed database repair_timing's rebuffering builds its
+  # trees from the global routes and can stop on a net whose route it
+  # cannot rebuild (RSZ-0074, route-16), so long wires on the failing paths
+  # get repeaters by the rule below, and repair_timing then only sizes and
+  # swaps.
+  # On each failing path, a wire from a logic cell (no buffer, inverter or
+  # register) to the next cell on the path that spans more than
+  # ECO_REPEAT_UM between their origins gets a repeater
+  # (ECO_REPEAT_BUFFER) at the driver, which drives only that load; the
+  # longest such wire of the path is taken, and a net gets one repeater.
+  # On route-16 the worst path's OA211x2 drove 33 fF over 86 um (153 ps of
+  # slew). Up to three rounds run while a miss is left.
+  proc eco_repeat_long_wires {limit_um buffer_cell round} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set done {}
+    set count 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 10000 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set driver {}
+      set best_length 0
+      set best {}
+      # The path lists its pins from the endpoint back to the start.
+      foreach pin [lreverse [[$path_end path] pins]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "" || $iterm eq "NULL"} {
+          set driver {}
+          continue
+        }
+        if {[$iterm getIoType] eq "OUTPUT"} {
+          set driver $iterm
+          continue
+        }
+        if {$driver ne ""} {
+          set master [[$driver getInst] getMaster]
+          set logic [expr {![regexp {^(BUF|INV|HB|DFF|SDF|DHL|DLL|ICG)} [$master getName]] && ![$master isBlock]}]
+          lassign [[$driver getInst] getLocation] x0 y0
+          lassign [[$iterm getInst] getLocation] x1 y1
+          set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+          if {$logic && $length > $best_length} {
+            set best_length $length
+            set best [list $driver $pin $x0 $y0]
+          }
+        }
+        set driver {}
+      }
+      if {$best_length <= $limit_um} {
+        continue
+      }
+      lassign $best driver load x0 y0
+      set net [$driver getNet]
+      if {[dict exists $done [$net getName]]} {
+        continue
+      }
+      dict set done [$net getName] 1
+      set name eco_repeat_${round}_$count
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $load] -load_pins [list $load] \
+        -location [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]] -buffer_name $name
+      utl::info FLW 1021 "Repeater $name at [[$driver getInst] getName] for a wire of\
+        [format %.1f $best_length] um to [get_full_name $load] (slack [format %.1f [sta::time_sta_ui [$path_end slack]]] ps)."
+      incr count
+    }
+    return $count
+  }
+  if {$repair_mode eq "last"} {
+    for {set round 1} {$round <= 3 && [sta::worst_slack_cmd max] < 0} {incr round} {
+      set repeaters [eco_repeat_long_wires $::env(ECO_REPEAT_UM) $::env(ECO_REPEAT_BUFFER) $round]
+      utl::info FLW 1022 "Round $round: $repeaters repeaters on long wires of failing paths."
+      eco_figures "After repeater round $round"
+      if {$repeaters == 0} {
+        break
+      }
+    }
+  }
   if {$repair_mode eq "last" && [sta::worst_slack_cmd max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+      -skip_buffering
     eco_figures "After setup repair"
   }
   set hold_margin [expr {$repair_mode eq "full" ? $::env(ECO_ROUTE_HOLD_MARGIN) : $::env(ECO_LAST_HOLD_MARGIN)}]
