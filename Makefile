@@ -35,7 +35,7 @@ ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 ORFS_ROUTE = @test -f $(ROUTE_MALLOC) || { echo "$(ROUTE_MALLOC) is missing: install libjemalloc2 or set ROUTE_MALLOC"; exit 1; }; \
 	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS)
 
-.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route eco-final eco-last feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells report-trunk-layers plot-placement stage-gds metal-rules metal-rules-selftest compliance-report compliance-report-selftest power-ratio power-selftest handoff handoff-check views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
+.PHONY: ci platform synth floorplan place cts grt route finish eco eco-route eco-final eco-last eco-close feed-points report-product-rules report-vt report-clocks report-selftest report-domains report-hold-cells report-trunk-layers plot-placement stage-gds metal-rules metal-rules-selftest compliance-report compliance-report-selftest power-ratio power-selftest handoff handoff-check views views-selftest scan-sim scan-sim-selftest mutant-proofs mutant-proofs-selftest signoff ci-flow check-flow check-floorplan check-floorplan-selftest check-flow-selftest report-timing clean-flow
 
 # PLATFORM COPY WITH THE PRODUCT RULES
 platform: $(PLATFORM_COPY)/config.mk
@@ -78,7 +78,7 @@ grt: cts
 route: grt
 	$(ORFS_ROUTE) route
 
-finish: eco-last
+finish: eco-close
 	$(ORFS_ROUTE) finish
 
 # Timing ECO on the routed and filled database; 5_route.odb becomes its
@@ -170,6 +170,22 @@ eco-last: eco-final
 		$(call ECO_ROUTE_TRIES_LOOP,5_10_eco,5_11_eco_route,$(ECO_LAST_ARGS)); \
 		cp $(RESULTS)/5_10_eco_route.odb $(RESULTS)/5_route.odb && \
 		cp $(RESULTS)/5_10_eco_route.sdc $(RESULTS)/5_route.sdc; \
+	fi
+
+# Threshold-voltage swaps on the last routed ECO's result (5_10_eco_route),
+# with its wires extracted: the setup and hold misses that its route leaves
+# (route-16: -9.7 ps of setup at SS and -0.5 ps of hold at FF by sign-off).
+# Swaps keep footprint and pins, so nothing is routed again. 5_route.odb
+# becomes its result. It runs again whenever the last routed ECO is newer.
+eco-close: eco-last
+	@if [ ! -f $(RESULTS)/5_12_eco.odb ] || [ $(RESULTS)/5_10_eco_route.odb -nt $(RESULTS)/5_12_eco.odb ]; then \
+		LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_12_eco \
+			ECO_INPUT_ODB=5_10_eco_route.odb ECO_INPUT_SDC=5_10_eco_route.sdc ECO_STEM=5_12_eco \
+			ECO_HOLD_MARGIN=$(ECO_FINAL_HOLD_MARGIN) && \
+		LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_13_eco_apply \
+			ECO_INPUT_ODB=5_10_eco_route.odb ECO_INPUT_SDC=5_10_eco_route.sdc ECO_STEM=5_12_eco && \
+		cp $(RESULTS)/5_12_eco.odb $(RESULTS)/5_route.odb && \
+		cp $(RESULTS)/5_12_eco.sdc $(RESULTS)/5_route.sdc; \
 	fi
 
 # One ORFS target without its dependencies, to restart from a saved stage
