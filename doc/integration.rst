@@ -704,7 +704,12 @@ short of their 10 ps margin, with no slower flavour left on the worst paths
 FF, because split leaves hung on one wide net. The last routed ECO (``make
 eco-last``) moves such leaves to a nearer driver under the same gate,
 buffers every output port that meets logic and repairs hold to 5 ps by the
-flow's extraction (runs/route-15.rst). Most of the trunk's wiring
+flow's extraction (runs/route-15.rst). Where setup fails after the moves,
+it puts a repeater at the driver of each failing path's longest wire from
+a logic cell over 30 um, and ``repair_timing`` then sizes without
+buffering, since its rebuffering stopped on ``route-16`` (RSZ-0074). The
+closing swap ECO (``make eco-close``) swaps flavours on its routed result
+for the misses that its route leaves (runs/route-16.rst). Most of the trunk's wiring
 below M5 came from trunk segments that the global router put on M6 inside
 the M6 supply groups, where the supply vias at every M5 strap take the free
 tracks; moving those guides out of the groups in the routed ECO raised the
@@ -795,14 +800,15 @@ exactly only at a fixed count. The flow's own targets are:
        GDS
    * - ``make orfs-do-cts`` (or any ORFS ``do-`` target)
      - one stage again from its saved database
-   * - ``make eco``, ``make eco-route``, ``make eco-final``, ``make eco-last``
+   * - ``make eco``, ``make eco-route``, ``make eco-final``, ``make eco-last``, ``make eco-close``
      - threshold-voltage ECO on the routed database, the routed ECO with
        buffers and incremental routing, the threshold-voltage ECO again on
        its result, and the last routed ECO, which moves clock leaves that
        hang far from their driver to a nearer driver on the same level under
        the same gate, buffers output ports that meet logic and repairs hold
-       to a 5 ps margin, then routes the changed nets (``make finish`` runs
-       all four; ``FLOW_VARIANT`` selects another results folder;
+       to a 5 ps margin, with repeaters on long wires of failing setup
+       paths, then routes the changed nets, and threshold-voltage swaps
+       once more on that result (``make finish`` runs all five; ``FLOW_VARIANT`` selects another results folder;
        ``ECO_TRUNK_GUIDES=1`` moves the trunk's guides out of the M6 supply
        bands in the routed ECO)
    * - ``make mutant-proofs``, ``mutant-proofs-selftest``
@@ -875,8 +881,9 @@ is an M4 rectangle 0.048 x 0.288 um (flow of ``43b4434``), and 288 nm is an
 even multiple of M4's 24 nm minimum width. The whole sign-off run passed
 drc on 173 of the die's 864 windows, none of which held those pins. The
 flow of the head draws them 0.264 um deep on the north edge and 0.216 um on
-the south edge, and the project's metal check reads the whole die; no
-layout of the head has reached GDS yet (Layout of the head, below).
+the south edge, and the project's metal check reads the whole die; the
+layout of the head has reached GDS but not sign-off (Layout of the head,
+below).
 
 Layout of the head (``route-16``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -884,17 +891,32 @@ Layout of the head (``route-16``)
 ``route-16`` is the head's flow, whose only layout change from
 ``route-15`` is the depth of the north and south pins, on the RTL of
 ``4ad31bd``, built by ``make finish`` from an empty ``build/`` folder at
-eight threads (runs/route-16.rst). It has reached the detailed route and
-the fill: 0 routing violations after six iterations, 1,317,068 um of
-wire. The project's metal check on its GDS passes every rule over the
-whole die, and the sign-off drc with the windows of seed 13, which put
-M4.W.3 on 32 markers of the old pins in a copy of the placed database,
-passes on it (3 of 3 items). Its timing ECOs, last routed ECO, final stage, whole
-``signoff`` run and own checks have not run, so it is not a release, and
-release 1.0.1 stays the hand-off. At global route it read -34.8 ps of
-setup after repair (``route-15``: -21.6 ps); the ECOs of ``make finish``
-took ``route-15`` from -12.1 ps after its detailed route to +1.8 ps at
-sign-off.
+eight threads, across two sessions (runs/route-16.rst). Its detailed
+route ended with 0 violations after six iterations (1,317,068 um of
+wire), and the sign-off drc with the windows of seed 13, which put M4.W.3
+on 32 markers of the old pins in a copy of the placed database, passes on
+it (3 of 3 items). It went on through the swap ECO, the routed ECO (two
+stops on pins without access before a clean third try), the second swap
+ECO and the last routed ECO to GDS; the project's metal check on that GDS
+passes every rule over the whole die.
+
+Its timing did not close as ``route-15``'s did. The second swap ECO left
+-25.0 ps of setup by the flow's extraction on paths from
+``m_axis_tready`` into the egress output registers, and the last routed
+ECO's ``repair_timing`` stopped on a net whose global route it could not
+rebuild (RSZ-0074). The last routed ECO now puts repeaters on long wires
+from logic cells on failing paths and sizes without buffering
+(``42ffef4``); on ``route-16`` that took the estimate to -9.7 ps, and the
+sign-off command read -9.7 ps of setup at SS on 7 endpoints in the port
+detector and -0.5 ps of hold at FF on one scan path after its route. The
+closing swap ECO (``make eco-close``, ``ad44bb9``) mended neither: on
+the final GDS the sign-off command reads -9.7 ps of setup at SS (a
+25-cell comparison path of the port detector, every cell SLVT) and
+-0.6 ps of hold at FF on one scan path, and its clocks check reads the
+egress port registers up to 56.9 ps from the mean clock arrival at SS
+(limit 47.05 ps); electrical passes.
+Its whole ``signoff`` run, own checks and views have not run, so it is
+not a release, and release 1.0.1 stays the hand-off.
 
 Release 1.0
 ~~~~~~~~~~~

@@ -350,16 +350,19 @@ views and are estimates.
      - 0 violations
      - 22,606 (sign-off)
    * - ``route-16``
-     - ``e998183`` flow (pins of ``flow/pins.tcl``), ``4ad31bd`` RTL;
-       metal check ``7bdd65c``
+     - ``e998183`` flow (pins of ``flow/pins.tcl``), ``42ffef4`` for the
+       last routed ECO, ``ad44bb9`` for the closing swap ECO, ``4ad31bd``
+       RTL; metal check ``7bdd65c``
      - the head's flow with M4 pins of 0.264 and 0.216 um, built by ``make
-       finish`` from an empty folder to the detailed route and fill; the
-       whole-die metal check and the sign-off drc (seed 13) on its GDS
-     - -34.8 (global route, after repair)
-     - -0.45 (global route)
-     - +10.0 (global route, after repair)
+       finish`` from an empty folder through the ECOs to GDS; the
+       whole-die metal check on the final GDS, the sign-off drc (seed 13)
+       on the detailed route, and sign-off slack, electrical and clocks on
+       the final layout (slack and clocks fail)
+     - -9.7 (sign-off, SS; 7 endpoints)
+     - -0.028 (sign-off, SS)
+     - -0.6 at FF (sign-off, one scan path)
      - none
-     - 0 violations (detailed route); metal check PASS
+     - 0 violations; metal check PASS
      - not recorded
 
 The records are place-1.rst (place-0 to place-2), cts-1.rst (place-3,
